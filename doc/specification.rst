@@ -1,0 +1,440 @@
+Specification of the coherence engine
+=====================================
+
+``cfpd`` is the spatial-coherence power Doppler engine of a portable scanner's
+receive ASIC. The beamformer's delay stage streams focused I/Q samples for 32
+elements over a 16-frame ensemble, one tile of four pixels at a time. For every
+pixel the engine removes one to three tissue components from each element's
+slow-time vector, correlates the filtered elements at lags 1 to 6, normalizes
+each pair by the two elements' energies and sums the lag averages into one
+16-bit coherence value. It is built in sky130 (sky130hd cells and
+sky130_sram_2kbyte_1rw1r_32x512_8 macros) for an 82 MHz clock and is handed to
+chip integration as one flat hard macro. The ports, the register ring and the
+reset behaviour are given in "Interface of the coherence engine".
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - job
+   * - ingest
+     - ``cfpd_ingest``
+     - checks markers, numbers tiles and writes each beat's two samples into
+       the ensemble half being filled (eight SRAMs, ``u_ens0`` to ``u_ens7``)
+   * - clutter projector
+     - ``cfpd_projector``, ``cfpd_projector_unit``
+     - filters one element at a time in each unit and writes the filtered
+       pixel into the filtered buffer
+   * - correlation array
+     - ``cfpd_correlator``, ``cfpd_lane``
+     - holds the filtered buffer (``u_flt0``, ``u_flt1``) and the sample
+       window, and accumulates one energy or pair sum per lane over 16 frames
+   * - normalizer
+     - ``cfpd_normalizer``
+     - converts each energy to a reciprocal square root, scales every pair
+       sum, averages per lag and sums the lags
+   * - coherence output
+     - ``cfpd_output``
+     - skid buffer in front of the ``coh_*`` port
+   * - register ring
+     - ``cfpd_ring``, ``cfpd_registers``
+     - serial access on ``ring_clk`` and the handshake into the ``clk``
+       domain
+
+Technology cells stay behind four wrappers: ``sram_512x32`` (the SRAM macro
+with its input and read-capture registers), ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp), ``sync_cell`` (a chain of synchronizer flip-flops)
+and ``reset_sync`` (a reset synchronizer with the scan-mode bypass).
+
+Sizing
+~~~~~~
+
+The lane count ``LANES`` is the sizing parameter of the top module. The other
+counts follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cycles a pixel (K = 2)
+     - projector units
+     - window slots
+     - rsqrt converters
+   * - 4
+     - 812
+     - 3
+     - 9
+     - 1
+   * - 5
+     - 650
+     - 4
+     - 10
+     - 2
+   * - 6
+     - 541
+     - 4
+     - 12
+     - 2
+
+Three lanes would take 1,083 cycles a pixel and miss the 820-cycle limit, so
+only 4 to 6 are built. The chosen value and the trial-synthesis cell counts
+behind it are recorded in the runs.
+
+Ensemble buffer
+---------------
+
+The buffer has two halves of four SRAMs, and each half holds one tile. Half 0 is
+``u_ens0`` to ``u_ens3`` and half 1 is ``u_ens4`` to ``u_ens7``. A sample of
+pixel ``p``, element ``e`` and frame ``f`` is stored in SRAM
+``4h + 2 p[1] + e[0]`` at address ``{p[0], e[4:1], f[3:0]}``, one sample in the
+low 24 bits of a word. The two samples of a beat therefore go to different
+SRAMs, and each element's slow-time vector is 16 consecutive words.
+
+Ingest fills the halves in turn, starting with half 0 after reset. A completed
+tile marks its half full together with its tile number. The projector empties
+the halves in the same order and releases each when it has read all four
+pixels. A dropped tile leaves its half empty, and the next tile reuses it. Each
+macro is only written or only read in a given tile, so port 0 is enough. Port 1
+is tied off (``csb1`` high, ``clk1`` low).
+
+Every SRAM sits in ``sram_512x32`` with registers on its inputs and on the 24
+used bits of ``dout0``. A request in cycle ``c`` reaches the macro at the end of
+cycle ``c + 1``, its data appears after the falling edge in cycle ``c + 2``
+and is captured at the end of that cycle, so the read data is valid in cycle
+``c + 3`` and stays until the next read. The upper byte is never written
+(``wmask0`` is 0111).
+
+Clutter projector
+-----------------
+
+Each unit filters one element of one pixel at a time. It reads the element's 16
+samples ``x[n]`` into a local buffer, projects them onto the K singular vectors
+``u_k`` (K passes of 16 cycles, the first during the read) and then subtracts
+the K components (16K cycles, one complex multiply-accumulate a cycle). The
+filtered samples ``y[n]`` go to the filtered buffer of the pixel. A unit takes
+32K cycles an element plus at most 8 cycles of fill and drain.
+
+Elements are handed to the units in order (element 0 to the first free unit,
+and so on). The ensemble has two read ports, one for the even-element SRAM and
+one for the odd-element SRAM of the pixel, so two units can read in the same
+cycle. A unit that finds its port busy waits. The projector finishes a pixel
+completely, and commits it to the filtered buffer, before it starts the next
+one. With three units a pixel takes about 720 cycles at K = 2 and 1,024 at
+K = 3.
+
+Correlation array
+-----------------
+
+The filtered buffer has two SRAMs (``u_flt0``, ``u_flt1``), one pixel each, at
+address ``{e[4:0], f[3:0]}``. The projector writes pixels into them in turn, and
+the correlation array reads them in the same order. A buffer is free again once
+the array has loaded its last element into the window.
+
+A pixel needs 32 energies ``E_j`` and 171 pair sums ``P_ij`` (lags 1 to 6), 203
+sums of 16 frames each. Sums are issued in order of the upper element: for
+``j`` from 0 to 31 the energy ``E_j``, then the pairs ``(j-6, j)`` up to
+``(j-1, j)`` whose lower element is at least 0. Every pair is therefore issued
+after both of its energies, and the last sum of a pixel is ``(30, 31)``.
+
+The ``LANES`` lanes run in step. In a round of 16 cycles each lane accumulates
+one sum, one frame a cycle, so the next ``LANES`` sums in issue order are taken
+by lanes 0, 1 and so on. Rounds continue across pixel boundaries. A round needs
+at most eight consecutive elements of a pixel (nine across a pixel boundary at
+four lanes). The window holds ``SLOTS`` element slots of 16 frames. One slot at
+a time fills from the filtered buffer, 16 words in 16 cycles, while a round
+runs. An element is released when the last sum that uses it has been issued,
+and the next pixel's elements are prefetched into released slots, so the lanes
+do not wait at a pixel boundary. Each cycle every lane reads frame ``n`` of its
+two slots through its pair select. Operands are registered after the select,
+the products take two pipeline stages, and the 29-bit accumulate is a
+one-cycle loop. Each lane hands its finished sum to a holding register, and the
+normalizer takes the held sums in issue order, one every four cycles at most.
+A lane whose holding register is still full when its next sum ends makes every
+lane wait a cycle.
+
+Normalizer
+----------
+
+An energy goes to a reciprocal square root converter (a table seed and two
+Newton steps on the converter's own multiplier, about 20 cycles), and its
+result ``(q_j, e_j)`` is kept in a 32-entry table. A pair sum waits in a queue
+of 16 entries until both of its elements' results are in the table, and is then
+scaled on a multiplier of its own and added to its lag's total. After the last
+sum of a pixel the six totals are divided by their pair counts and summed into
+the coherence value. The testbench asserts that the pending-pair queue never
+overflows.
+
+Queue depth
+~~~~~~~~~~~
+
+At four lanes a held sum reaches the normalizer every 4 cycles at most, and an
+energy every 28 cycles on average (203 sums for 32 energies). A pair
+``(j-m, j)`` arrives 4m cycles after ``E_j`` and waits for ``r_j``, which is
+ready about 20 cycles after ``E_j`` if the converter is free. In steady state
+at most 6 pairs wait. At the start of a pixel the energies come closer together
+(``E_0`` to ``E_3`` within 24 cycles), the converter falls behind by up to four
+conversions, and the backlog peaks at about 9 pairs, after which the converter
+catches up by 8 cycles an element. Scaling takes two multiplications, at most 2
+cycles a pair, so the queue drains faster than it fills. The 16 entries leave a
+margin of 7 over the peak. At five or six lanes the second converter holds the
+same bound.
+
+Arithmetic
+----------
+
+Every step is exact integer arithmetic on two's complement numbers. ``>>>`` is
+an arithmetic shift right (rounding toward minus infinity), ``sat_n(v)`` limits
+``v`` to the range of an ``n``-bit signed number, and ``round`` adds half of the
+last kept bit before the shift. The reference model (``model/``) is the
+executable form of this section and decides any doubt.
+
+Projection
+~~~~~~~~~~
+
+Samples ``x[n]`` have 12-bit I and Q parts. Coefficients ``u_k[n]`` have
+16-bit real and imaginary parts with 15 fraction bits. For each component
+``k < K``:
+
+.. code-block:: text
+
+   acc_re = sum over n of ( u_re[n]*x_re[n] + u_im[n]*x_im[n] )     33 bits
+   acc_im = sum over n of ( u_re[n]*x_im[n] - u_im[n]*x_re[n] )     33 bits
+   c_re   = (acc_re + 2^10) >>> 11                                 22 bits, 4 fraction bits
+   c_im   = (acc_im + 2^10) >>> 11
+
+and for each frame ``n``:
+
+.. code-block:: text
+
+   d_re = (x_re[n] << 19) - sum over k of ( c_re*u_re[n] - c_im*u_im[n] )   40 bits
+   d_im = (x_im[n] << 19) - sum over k of ( c_re*u_im[n] + c_im*u_re[n] )
+   y_re = sat_12((d_re + 2^18) >>> 19)
+   y_im = sat_12((d_im + 2^18) >>> 19)
+
+No intermediate overflows at these widths. With all coefficients 0, ``y``
+equals ``x``.
+
+Correlation
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   P_ij = sum over n of ( y_re_i[n]*y_re_j[n] + y_im_i[n]*y_im_j[n] )   29 bits
+   E_j  = P_jj                                                       0 to 2^27
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+For ``E = 0`` the result is ``q = 0``, ``e = 0``. Otherwise let ``L`` be the bit
+length of ``E`` (1 to 28) and ``e = ceil(L/2)`` (1 to 14). The mantissa is
+``F = E << (16 - 2e)`` when ``2e <= 16`` and ``F = E >> (2e - 16)`` otherwise,
+so ``F`` lies in [2^14, 2^16) and ``f = F / 2^16`` in [0.25, 1).
+
+The seed comes from a 32-entry table. When ``F[15]`` is 1 the index is
+``16 + F[14:11]`` and the entry covers ``f`` in ``[0.5 + i/32, 0.5 + (i+1)/32)``
+for ``i = F[14:11]``. Otherwise the index is ``F[13:10]`` and the entry covers
+``[0.25 + i/64, 0.25 + (i+1)/64)``. Each entry is
+``floor(2^14 / sqrt(m) + 0.5)``, where ``m`` is the middle of its interval.
+
+Two Newton steps follow, each on unsigned integers:
+
+.. code-block:: text
+
+   s = (q*q) >> 14
+   t = (F*s) >> 16
+   v = 49152 - t, or 0 if t > 49152
+   q = min((q*v) >> 15, 65535)
+
+The result stands for ``1/sqrt(E) = q * 2^-(14+e)``.
+
+Pair scaling and lag averages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a pair ``(i, j)`` with lag ``m = j - i``:
+
+.. code-block:: text
+
+   a   = (P_ij * q_i) >>> 14
+   b   = (a * q_j) >>> 14
+   rho = b << (16 - e_i - e_j)   if e_i + e_j <= 16
+         b >>> (e_i + e_j - 16)  otherwise                     16 fraction bits
+
+``rho`` is the normalized correlation of the pair, within about ±1. A pair with
+a zero energy gives 0 and still counts in its lag's pair count.
+
+.. code-block:: text
+
+   S_m   = sum of rho over the 32 - m pairs of lag m               24 bits
+   A_m   = (S_m * R_m) >>> 20,  R_m = floor(2^20 / (32 - m) + 0.5)
+   C     = A_1 + A_2 + ... + A_6                                    16 fraction bits
+   value = sat_16((C + 8) >>> 4)                                    12 fraction bits
+
+``R_m`` is 33825, 34953, 36158, 37449, 38836 and 40330 for lags 1 to 6.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - components K
+     - projector (3 units)
+     - correlation (4 lanes)
+     - cycles a pixel
+   * - 1
+     - 512 (read limited)
+     - 812
+     - 812
+   * - 2
+     - about 720
+     - 812
+     - 812
+   * - 3
+     - about 1,060
+     - 812
+     - about 1,060
+
+The sustained workload runs K = 2 with ``coh_ready`` high and prints
+``FIGURE cycles_per_pixel N``, measured between the first and last coherence
+outputs. The limit is 820 cycles, which is 100,000 pixels a second at 82 MHz.
+A single lost round a pixel gives 828 and fails it. A tile takes 1,024 beats at
+ingest against 3,248 cycles in the lanes, so samples are held off most of the
+time.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - domain
+   * - ``clk``
+     - 12.195 ns
+     - 50 ns
+     - every datapath register and all ten SRAMs
+   * - ``ring_clk``
+     - 100 ns
+     - 50 ns
+     - the ring receiver and transmitter and their side of the handshake
+
+The modes are ``func`` and ``shift``. In shift mode the tester drives both
+clocks at 20 MHz and holds ``scan_mode`` and ``scan_en`` high. Scan is full
+scan with mux-D flip-flops in nine chains, eight on ``clk`` and one on
+``ring_clk``. ``scan_en`` drives the test enable of every clock gate.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+A ring request (write flag, address, data) is held in the ring domain and
+announced by a toggle. The main domain samples the toggle through three
+flip-flops, executes the request when the synchronized toggle differs from its
+seen flag, and answers with a held code and read data announced by a toggle
+back, which the ring domain samples through three flip-flops. The held fields
+have no reset and are stable for at least two cycles of the sampling clock
+before their toggle is seen. Their paths into the other domain are bounded to
+one ``clk`` period.
+
+Each reset also clears the other domain's side of the handshake. Its assertion
+reaches the other domain through a two-stage synchronizer and acts there as a
+synchronous clear of the toggle synchronizers, the seen flags and the outgoing
+toggle. Because the toggles have one stage more than these reset
+synchronizers, the clear always arrives before the toggle change that the reset
+causes at its source. A strobe in the other domain therefore never ends
+asynchronously, and no register write can be torn. While the ring domain sees
+the main domain in reset it answers every request with code 2 and sends
+nothing across. A clear that arrives while the ring side waits for an answer
+also ends the wait with code 2.
+
+The main domain is reset by ``rst_n`` through ``reset_sync`` (asynchronous
+assertion, two-stage release). The ring domain is reset by ``ring_rst_n``
+directly, because the ring has no ready signal and a frame that starts on the
+first ``ring_clk`` edge after the release must be taken whole. Its release is
+timed against ``ring_clk`` with the ring port budget. In scan mode
+``reset_sync`` passes ``rst_n`` straight through. The minimum reset lengths
+(four ``ring_clk`` cycles each) cover the two-stage synchronizers on both
+clocks with a cycle to spare.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration (``enable``, K and the coefficients) lives in the ``clk`` domain
+and is cleared by ``rst_n``. K resets to 1. K and the coefficients can be
+written only while the engine is idle, which makes every tile of a run use one
+configuration. Clearing ``enable`` stops intake at the next tile boundary, and
+the pixels already taken are delivered before ``idle`` rises.
+
+Unit interfaces
+---------------
+
+All units run on ``clk`` and are reset by the synchronized ``rst_n``
+(asynchronous, active low). Handshakes inside the block follow the valid/ready
+rule of the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - signal
+     - from
+     - meaning
+   * - ``ens_valid``
+     - ingest
+     - the half at the read pointer holds a complete tile
+   * - ``ens_tile[13:0]``
+     - ingest
+     - that tile's number
+   * - ``ens_release``
+     - projector
+     - one-cycle pulse: the projector has read the whole half
+   * - ``ens_rd_en[1:0]``
+     - projector
+     - read request on port 0 (even elements) and port 1 (odd elements)
+   * - ``ens_rd_addr[1:0][9:0]``
+     - projector
+     - ``{p[1:0], e[4:1], f[3:0]}`` for each port
+   * - ``ens_rd_data[1:0][23:0]``
+     - ingest
+     - read data, valid three cycles after the request
+   * - ``flt_free``
+     - correlator
+     - the filtered buffer at the write pointer may be written
+   * - ``flt_wr_en``, ``flt_wr_addr[8:0]``, ``flt_wr_data[23:0]``
+     - projector
+     - one filtered sample, at ``{e[4:0], f[3:0]}``
+   * - ``flt_commit``, ``flt_commit_pixel[15:0]``
+     - projector
+     - one-cycle pulse after the last write of a pixel, with its index
+   * - ``sum_valid``, ``sum_ready``
+     - correlator, normalizer
+     - one finished sum, in issue order
+   * - ``sum_value[28:0]``, ``sum_lower[4:0]``, ``sum_upper[4:0]``
+     - correlator
+     - the sum and its elements (equal for an energy)
+   * - ``sum_last``, ``sum_pixel[15:0]``
+     - correlator
+     - the last sum of the pixel, and the pixel index
+   * - ``res_valid``, ``res_ready``, ``res_value[15:0]``, ``res_pixel[15:0]``
+     - normalizer, output
+     - one coherence value
+   * - ``busy``
+     - every unit
+     - the unit holds or processes data that has not left the block
+
+Verification
+------------
+
+The reference model in ``model/`` computes every step of "Arithmetic" for any
+tile and configuration. It writes the test cases in ``tests/cases/`` that the
+testbench reads: the sample beats with their markers, the configuration and the
+expected coherence values with their pixel indices. The testbench in ``tb/``
+checks every output against them, in order, and its own scoreboard checks the
+handshake rules, the register behaviour and the resets of "Interface of the
+coherence engine".
