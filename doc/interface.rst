@@ -139,8 +139,12 @@ both markers are high.
 
 Every tile start takes the next tile number, whether or not its tile is
 completed later, so a dropped tile leaves a gap in ``coh_pixel``. The number
-counts from 0 at the first tile start after ``enable`` is set and wraps after
-16,383. A completed tile delivers its four pixels in order.
+counts from 0 at the first tile start after ``enable`` changes from 0 to 1,
+and wraps after 16,383. A completed tile delivers its four pixels in order.
+
+While ``enable`` is clear, a tile start within a tile in progress drops the
+partial tile, sets ``marker_error`` and is itself discarded without taking a
+number, and intake stops there.
 
 ``smp_ready`` is low while ``rst_n`` (or its synchronized release) holds the
 main domain in reset, while no ensemble half is free for a new tile, and while

@@ -259,13 +259,15 @@ For a pair ``(i, j)`` with lag ``m = j - i``:
 
 .. code-block:: text
 
-   a   = (P_ij * q_i) >>> 14
-   b   = (a * q_j) >>> 14
+   a   = (P_ij * q_i) >>> 14                                    29 bits
+   b   = (a * q_j) >>> 14                                       30 bits
    rho = b << (16 - e_i - e_j)   if e_i + e_j <= 16
-         b >>> (e_i + e_j - 16)  otherwise                     16 fraction bits
+         b >>> (e_i + e_j - 16)  otherwise                     18 bits, 16 fraction bits
 
-``rho`` is the normalized correlation of the pair, within about ±1. A pair with
-a zero energy gives 0 and still counts in its lag's pair count.
+``rho`` is the normalized correlation of the pair. It lies in -81920 to 65543
+(-1.25 to just over +1), because the truncations before the left shift matter
+at energies below about 64. A pair with a zero energy gives 0 and still counts
+in its lag's pair count.
 
 .. code-block:: text
 
