@@ -151,6 +151,12 @@ main domain in reset, while no ensemble half is free for a new tile, and while
 ``enable`` is clear and no tile is in progress. When ``enable`` is cleared in
 the middle of a tile, the tile is still taken whole.
 
+``smp_ready`` comes from a flip-flop and cannot see the beat that may be taken
+in the same cycle, so it is cautious. It falls for one cycle when the next beat
+could complete the tile and the other half is full. Inside a tile with
+``enable`` clear it is high every other cycle, because any beat might end the
+tile. A clean stream with both halves free is taken at one beat a cycle.
+
 Coherence output
 ----------------
 
@@ -180,9 +186,11 @@ significant bit first, one bit for each rising edge of ``ring_clk``.
      - 35
      - start (1), code (2), data (32, the register for a read, 0 for a write)
 
-The response starts within 8 ``ring_clk`` cycles after the last request bit.
-The master must not start a new request before the last bit of the response
-has been sent, since ``ring_in`` is not sampled in that interval.
+The response's start bit comes at most 8 ``ring_clk`` edges after the edge
+that took the last request bit (5 is typical). The master may send its next
+start bit from the edge after the last response bit, and not before, since
+``ring_in`` is not sampled in that interval. A response never comes without a
+request.
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +250,9 @@ none of them.
 taken has left on the coherence port, with no tile in progress. Locked
 registers take a write only while ``idle`` is set. A refused write leaves the
 register unchanged, sets ``config_refused`` and answers code 1. A write of 0 to
-COMPONENTS is refused in the same way. Writing 1 to bit 1 or bit 2 of STATUS
+COMPONENTS, and a write to an unmapped or read-only address, are refused in the
+same way. A read of an unmapped address answers code 1 with data 0 and sets no
+flag. A write to STATUS is always taken (code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
 clears that flag. Writes to CONTROL are always taken.
 
 After reset K is 1 and every coefficient is 0, so an engine that is enabled
@@ -279,8 +289,8 @@ must be held for its minimum length with both clocks running.
        pipeline keep running.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer on ``clk``, so ``smp_ready`` can rise from the third ``clk`` edge
-after the release. ``ring_rst_n`` must be released on a rising edge of
+synchronizer on ``clk``, so ``smp_ready`` is low at the first three ``clk``
+edges after the release and can rise after that. ``ring_rst_n`` must be released on a rising edge of
 ``ring_clk`` within the ring port budget. A request frame whose start bit comes
 on the first ``ring_clk`` edge after the release is taken whole.
 

@@ -119,13 +119,37 @@ the K components (16K cycles, one complex multiply-accumulate a cycle). The
 filtered samples ``y[n]`` go to the filtered buffer of the pixel. A unit takes
 32K cycles an element plus at most 8 cycles of fill and drain.
 
-Elements are handed to the units in order (element 0 to the first free unit,
-and so on). The ensemble has two read ports, one for the even-element SRAM and
-one for the odd-element SRAM of the pixel, so two units can read in the same
-cycle. A unit that finds its port busy waits. The projector finishes a pixel
-completely, and commits it to the filtered buffer, before it starts the next
-one. With three units a pixel takes about 720 cycles at K = 2 and 1,024 at
-K = 3.
+Elements are handed to the units in order, one a cycle, each to the
+lowest-numbered free unit. The ensemble has two read ports, one for the
+even-element SRAM and one for the odd-element SRAM of the pixel, so two units
+can read in the same cycle. A unit holds its port for 16 reads, and among units
+waiting for one port the lowest-numbered goes first. The filtered write port
+takes one sample a cycle. Units compete for it when they issue the operation
+that completes a frame, so writes never collide and no unit stalls. A unit in
+the second half of its subtraction goes first, then the lowest-numbered one.
+Reading and projection may run one pixel ahead, but no sample of the next pixel
+is written until the current one is committed and the next filtered buffer is
+free. The units' cycles a pixel, measured with the filtered buffer always free,
+are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - 3 units
+     - 4 units
+   * - 1
+     - 523
+     - 523
+   * - 2
+     - 715
+     - 537
+   * - 3
+     - 1,048
+     - 784
+
+At K = 1 the filtered write port (512 samples a pixel plus about 11 cycles at
+each pixel change) sets the rate, not the read ports.
 
 Correlation array
 -----------------
@@ -144,45 +168,61 @@ after both of its energies, and the last sum of a pixel is ``(30, 31)``.
 The ``LANES`` lanes run in step. In a round of 16 cycles each lane accumulates
 one sum, one frame a cycle, so the next ``LANES`` sums in issue order are taken
 by lanes 0, 1 and so on. Rounds continue across pixel boundaries. A round needs
-at most eight consecutive elements of a pixel (nine across a pixel boundary at
-four lanes). The window holds ``SLOTS`` element slots of 16 frames. One slot at
+at most seven consecutive elements, at any alignment and across a pixel
+boundary, at four to six lanes. The window holds ``SLOTS`` element slots of 16
+frames, used as a ring: elements load in order into slots taken in turn, so the
+lower element of a pair at lag ``m`` sits ``m`` slots before the upper one. One slot at
 a time fills from the filtered buffer, 16 words in 16 cycles, while a round
-runs. An element is released when the last sum that uses it has been issued,
-and the next pixel's elements are prefetched into released slots, so the lanes
-do not wait at a pixel boundary. Each cycle every lane reads frame ``n`` of its
+runs. A slot is released when the round with its element's last sum starts. It
+can be reloaded at once, because the loader's reads stall in the same cycles as
+the lanes, so frame ``n`` of the slot is rewritten only after the round has read
+it. The next pixel's elements are prefetched into released slots, so the lanes
+do not wait at a pixel boundary. A round that reaches into the next pixel
+starts with fewer lanes only when that pixel has not been committed by the time
+the round could start, so the last pixel before a pause always drains. Each cycle every lane reads frame ``n`` of its
 two slots through its pair select. Operands are registered after the select,
 the products take two pipeline stages, and the 29-bit accumulate is a
 one-cycle loop. Each lane hands its finished sum to a holding register, and the
 normalizer takes the held sums in issue order, one every four cycles at most.
-A lane whose holding register is still full when its next sum ends makes every
-lane wait a cycle.
+A finished sum stays in its accumulator until the lane's holding register is
+free, and while it waits every lane and the loader stop. The normalizer must
+therefore take a round's sums within 16 cycles of their hand-over. Measured
+with the normalizer always ready, a pixel takes 811.6 cycles at four lanes,
+649.3 at five and 541.6 at six.
 
 Normalizer
 ----------
 
-An energy goes to a reciprocal square root converter (a table seed and two
-Newton steps on the converter's own multiplier, about 20 cycles), and its
-result ``(q_j, e_j)`` is kept in a 32-entry table. A pair sum waits in a queue
-of 16 entries until both of its elements' results are in the table, and is then
-scaled on a multiplier of its own and added to its lag's total. After the last
-sum of a pixel the six totals are divided by their pair counts and summed into
-the coherence value. The testbench asserts that the pending-pair queue never
+An energy waits in a buffer of four entries for the reciprocal square root
+converter (a table seed and two Newton steps on the converter's own 16x16
+multiplier). A conversion takes 13 cycles, and its result ``(q_j, e_j)`` is
+written into a 32-entry table one cycle later. A pair sum waits in a queue of
+16 entries until both of its elements' results are in the table, and is then
+scaled on a two-stage multiplier of its own and added to its lag's total.
+``sum_ready`` is low while either the energy buffer or the pair queue is full.
+After the last pair of a pixel the six lag averages run on the scaling
+multiplier, and new pairs wait for about 14 cycles. Each lag total is cleared
+as its average reads it. The table counts the results written, and the next
+pixel's first result is written only after the current pixel's last pair has
+read the table. An assertion in the queue stops simulation if it ever
 overflows.
 
 Queue depth
 ~~~~~~~~~~~
 
-At four lanes a held sum reaches the normalizer every 4 cycles at most, and an
-energy every 28 cycles on average (203 sums for 32 energies). A pair
-``(j-m, j)`` arrives 4m cycles after ``E_j`` and waits for ``r_j``, which is
-ready about 20 cycles after ``E_j`` if the converter is free. In steady state
-at most 6 pairs wait. At the start of a pixel the energies come closer together
-(``E_0`` to ``E_3`` within 24 cycles), the converter falls behind by up to four
-conversions, and the backlog peaks at about 9 pairs, after which the converter
-catches up by 8 cycles an element. Scaling takes two multiplications, at most 2
-cycles a pair, so the queue drains faster than it fills. The 16 entries leave a
-margin of 7 over the peak. At five or six lanes the second converter holds the
-same bound.
+At four lanes a held sum reaches the normalizer every 4 cycles on average, and
+an energy every 28 cycles (203 sums for 32 energies). A pair ``(j-m, j)``
+arrives about 4m cycles after ``E_j`` and waits for ``r_j``, which is ready 14
+cycles after ``E_j`` if the converter is free. In steady state at most 3 pairs
+wait. At the start of a pixel the energies come closer together (``E_0`` to
+``E_3`` within 24 cycles), the converter falls behind by up to two
+conversions, and the backlog peaks at 5 pairs plus one in the issue register,
+after which the converter catches up by 15 cycles an element. If the four held
+sums of a round drain one a cycle, the peak is 7. Scaling takes two
+multiplications, at most 2 cycles a pair, so the queue drains faster than it
+fills. The 16 entries leave a margin of 9 over the worst peak. At six lanes one
+converter would peak at 14 entries, and the second converter brings that back
+to 6.
 
 Arithmetic
 ----------
@@ -241,7 +281,9 @@ for ``i = F[14:11]``. Otherwise the index is ``F[13:10]`` and the entry covers
 ``[0.25 + i/64, 0.25 + (i+1)/64)``. Each entry is
 ``floor(2^14 / sqrt(m) + 0.5)``, where ``m`` is the middle of its interval.
 
-Two Newton steps follow, each on unsigned integers:
+Two Newton steps follow, each on unsigned integers. Over every mantissa ``q``
+stays below 32768 and ``t`` below 16880, so neither limit below ever acts, and
+assertions in the converter hold both facts.
 
 .. code-block:: text
 
