@@ -1,0 +1,149 @@
+# Synthesis and layout of cfpd
+include tools/tools.mk
+
+TOP ?= cfpd
+FLOW_BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export TOP FLOW_BUILD RTL_FILES
+
+# Kit views; the SRAM views are run-time copies under the build folder
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+VIEWS = $(FLOW_BUILD)/views
+export PLATFORM_DIR
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export LIB_SLOW = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export SRAM_LEF = $(VIEWS)/$(SRAM).lef
+export SRAM_LIB = $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
+export SDC_FUNC = constraints/cfpd_func.sdc
+export SDC_SHIFT = constraints/cfpd_shift.sdc
+export SIGNOFF_SDC_DIR = /opt/signoff
+export NETLIST = $(FLOW_BUILD)/synth/$(TOP).v
+
+B = $(FLOW_BUILD)
+LAYOUT_COMMON = flow/cells.tcl flow/settings.tcl flow/lib.tcl flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(SDC_FUNC)
+
+.PHONY: all synth floorplan place clock picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
+all: place
+
+# A stage runs again only when the content of its inputs changes
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SRAM views
+# The SRAM Liberty limits address and mask slew to 0.04 ns, which no cell meets; the constraints set a limit of their own.
+$(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# The SRAM LEF has no antenna figures, so each input pin gets a gate area for antenna repair.
+$(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Synthesis
+$(B)/synth.sum: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.tcl $(SRAM_LIB) FORCE
+	$(content_stamp)
+
+$(NETLIST): $(B)/synth.sum
+	@mkdir -p $(B)/synth
+	$(call synthesize,$(B)/synth)
+
+synth: $(NETLIST)
+
+# Floorplan, power grid and scan flops
+$(B)/floorplan.sum: flow/floorplan.tcl $(LAYOUT_COMMON) $(NETLIST) $(SRAM_LEF) FORCE
+	$(content_stamp)
+
+$(B)/floorplan.odb: $(B)/floorplan.sum
+	@mkdir -p $(B)/logs $(B)/reports
+	$(call layout,$(B)/logs/floorplan.log,flow/floorplan.tcl)
+
+$(B)/grid.sum: flow/grid.tcl $(LAYOUT_COMMON) $(B)/floorplan.odb FORCE
+	$(content_stamp)
+
+$(B)/grid.odb: $(B)/grid.sum
+	$(call layout,$(B)/logs/grid.log,flow/grid.tcl)
+
+$(B)/scan.sum: flow/scan_swap.tcl $(LAYOUT_COMMON) $(B)/grid.odb FORCE
+	$(content_stamp)
+
+$(B)/scan.odb: $(B)/scan.sum
+	$(call layout,$(B)/logs/scan.log,flow/scan_swap.tcl)
+
+floorplan: $(B)/scan.odb
+
+# Placement
+$(B)/global.sum: flow/global_place.tcl flow/sram_interface.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(B)/scan.odb FORCE
+	$(content_stamp)
+
+$(B)/global.odb: $(B)/global.sum
+	$(call layout,$(B)/logs/global.log,flow/global_place.tcl)
+
+$(B)/placed.sum: flow/detail_place.tcl $(LAYOUT_COMMON) $(B)/global.odb FORCE
+	$(content_stamp)
+
+$(B)/placed.odb: $(B)/placed.sum
+	$(call layout,$(B)/logs/placed.log,flow/detail_place.tcl)
+
+place: $(B)/placed.odb
+
+# Clock trees
+$(B)/clock.sum: flow/clock.tcl $(LAYOUT_COMMON) $(B)/placed.odb FORCE
+	$(content_stamp)
+
+$(B)/clock.odb: $(B)/clock.sum
+	$(call layout,$(B)/logs/clock.log,flow/clock.tcl)
+
+clock: $(B)/clock.odb
+
+clean-flow:
+	rm -rf $(B)/synth $(B)/logs $(B)/reports $(B)/*.odb $(B)/*.def $(B)/*.sum
+
+# Picture of the placed layout
+PYTHON_EXE ?= python3
+PICTURE_WIDTH ?= 1200
+runs/cfpd_placed.png: $(B)/placed.odb flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(B)/placed.def $@ $(PICTURE_WIDTH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) > $(B)/logs/picture.log
+
+picture: runs/cfpd_placed.png
+
+# Checks
+define run_check
+	@mkdir -p $(B)/logs
+	@$(3) $(call layout_check,$(1),$(2))
+endef
+
+CHECK_STAGE ?= placed
+CHECK_CASE ?=
+export CHECK_STAGE CHECK_CASE
+
+check-floorplan: $(B)/$(CHECK_STAGE).odb
+	$(call run_check,$(B)/logs/check_floorplan.log,flow/check_floorplan.tcl)
+
+# The check must find each fault planted by the case
+check-floorplan-bad: $(B)/placed.odb
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_STAGE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl; then \
+		echo "check-floorplan-bad: the faulty floorplan passed"; exit 1; fi
+	@for fault in "orientation FAILED: u_ens1" "pins FAILED: smp_valid" "chains FAILED: chain 3"; do \
+		grep -q "$$fault" $(B)/logs/check_floorplan.log || { echo "check-floorplan-bad: missed '$$fault'"; exit 1; }; done
+	@echo "check-floorplan-bad: the check found every planted fault"
+
+# CI: the flow through global placement, held to its constraints in both modes; then the legal placement, held to the
+# floorplan and scan targets
+ci-flow: $(B)/global.odb $(B)/placed.odb
+	$(call run_check,$(B)/logs/check_func.log,flow/check_flow.tcl,CHECK_STAGE=global CHECK_SDC=$(SDC_FUNC))
+	$(call run_check,$(B)/logs/check_shift.log,flow/check_flow.tcl,CHECK_STAGE=global CHECK_SDC=$(SDC_SHIFT))
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=placed
+
+# Any layout script in the flow's environment, for debugging: make layout-script SCRIPT=file.tcl
+layout-script:
+	@mkdir -p $(B)/logs
+	$(call layout,$(B)/logs/script.log,$(SCRIPT))

@@ -1,0 +1,88 @@
+# cfpd, scan shift mode
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# The tester drives both clocks at 20 MHz while it shifts.
+set clk_period 50.0
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $clk_period [get_ports ring_clk]
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Scan held on
+# scan_en is high while shifting, which selects the scan input of every flop and holds every clock gate open.
+set_case_analysis 1 [get_ports scan_en]
+# scan_mode is high while shifting, so the tester drives every asynchronous reset through rst_n.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Port drive and load
+set_load 0.015 [all_outputs]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram_cell [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram_cell
+set_timing_derate -late -cell_delay 1.10 $sram_cell
+
+# Slew limit
+# The SRAM Liberty limits its address and mask pins to 0.04 ns, which no cell can drive. The flow's copy of that view drops the
+# limit, and this design-wide one holds those pins instead.
+set_max_transition 1.0 [current_design]
+
+# Port budgets, counted from the mean clock arrival at the registers
+set clk_ports [at_mean_arrival clk]
+set ring_ports [at_mean_arrival ring_clk]
+
+# Scan ports, with 40% of the shift period on each side
+set clk_scan_inputs [get_ports {scan_en scan_mode}]
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend clk_scan_inputs [get_ports scan_in[$chain]]
+    lappend clk_scan_outputs [get_ports scan_out[$chain]]
+}
+set_input_delay {*}$clk_ports -max 20.0 $clk_scan_inputs
+set_input_delay {*}$clk_ports -min 0.0 $clk_scan_inputs
+set_output_delay {*}$clk_ports -max 20.0 $clk_scan_outputs
+set_output_delay {*}$clk_ports -min 0.0 $clk_scan_outputs
+set_input_delay {*}$ring_ports -max 20.0 [get_ports scan_in[8]]
+set_input_delay {*}$ring_ports -min 0.0 [get_ports scan_in[8]]
+set_output_delay {*}$ring_ports -max 20.0 [get_ports scan_out[8]]
+set_output_delay {*}$ring_ports -min 0.0 [get_ports scan_out[8]]
+
+# Functional ports keep their budgets
+set clk_inputs [get_ports {rst_n smp_valid smp_data* smp_frame_start smp_tile_start coh_ready}]
+set clk_outputs [get_ports {smp_ready coh_valid coh_value* coh_pixel*}]
+set input_budget 4.9
+set output_budget 4.3
+set_input_delay {*}$clk_ports -max $input_budget $clk_inputs
+set_input_delay {*}$clk_ports -min 0.0 $clk_inputs
+set_output_delay {*}$clk_ports -max $output_budget $clk_outputs
+set_output_delay {*}$clk_ports -min 0.0 $clk_outputs
+set_input_delay {*}$ring_ports -max $input_budget [get_ports {ring_in ring_rst_n}]
+set_input_delay {*}$ring_ports -min 0.0 [get_ports {ring_in ring_rst_n}]
+set_output_delay {*}$ring_ports -max $output_budget [get_ports ring_out]
+set_output_delay {*}$ring_ports -min 0.0 [get_ports ring_out]
+
+# Asynchronous resets
+# rst_n drives every reset directly in this mode but stays asynchronous to both clocks. Its paths get one clk period beyond the port's budget.
+set_max_delay [expr {$input_budget + $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
+# The tester holds rst_n while it shifts, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+# ring_rst_n reaches the clk domain only through a reset synchronizer, so that way gets the same bound.
+set_max_delay [expr {$input_budget + $clk_period}] -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+# The same synchronizer takes ring_rst_n at any clk edge, so that way has no hold check.
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]
+
+# Crossings between clk and ring_clk
+# The chains never mix the clocks, and the tester runs them without a fixed phase. Paths between them are bounded by one clk period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same bound holds in the other direction.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The two clocks have no phase relation, so hold between them has no meaning.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The same holds in the other direction.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
