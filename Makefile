@@ -147,3 +147,5 @@ ci-flow: $(B)/global.odb $(B)/placed.odb
 layout-script:
 	@mkdir -p $(B)/logs
 	$(call layout,$(B)/logs/script.log,$(SCRIPT))
+
+include ci.mk

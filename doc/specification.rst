@@ -346,6 +346,8 @@ Throughput
 The sustained workload runs K = 2 with ``coh_ready`` high and prints
 ``FIGURE cycles_per_pixel N``, measured between the first and last coherence
 outputs. The limit is 820 cycles, which is 100,000 pixels a second at 82 MHz.
+The testbench fails a run above 820 cycles at K = 1 or 2, and above 1,100 at
+K = 3.
 A single lost round a pixel gives 828 and fails it. A tile takes 1,024 beats at
 ingest against 3,248 cycles in the lanes, so samples are held off most of the
 time.
@@ -482,3 +484,27 @@ expected coherence values with their pixel indices. The testbench in ``tb/``
 checks every output against them, in order, and its own scoreboard checks the
 handshake rules, the register behaviour and the resets of "Interface of the
 coherence engine".
+
+Four of the thirty mutants drawn over all modules survive the testbench, and
+each was traced by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - ingest: the tile-number gate of half 0 also loads on tile starts into
+       half 1
+     - the projector takes a half's tile number in the cycle after it releases
+       the other half, before the next tile can start there
+   * - normalizer: bit 4 of the product exponent inverted
+     - the exponent passes that register twice, after each multiplication, so
+       the two inversions cancel modulo 32
+   * - reset synchronizer: the scan bypass select inverted
+     - in functional mode the main domain then leaves reset two ``clk`` cycles
+       earlier, which no port can see because ``enable`` is still clear
+   * - ring: ``state == WAIT`` seen also in the transmit state when an answer
+       toggles
+     - the answer toggle only moves there after a main reset, whose
+       synchronous clear reaches the seen flag first

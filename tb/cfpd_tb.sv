@@ -600,7 +600,7 @@ module cfpd_tb;
   endtask
 
   // Sustained workload and the other component counts
-  task automatic test_throughput(input string case_name, input string figure);
+  task automatic test_throughput(input string case_name, input string figure, input real limit);
     bench_case source = load_case(case_name);
 
     power_up(800.0);
@@ -608,6 +608,9 @@ module cfpd_tb;
     set_enable(1'b1);
     run_case(source);
     $display("FIGURE %s %0.1f", figure, cycles_per_pixel());
+    if (cycles_per_pixel() > limit) begin
+      fail($sformatf("%0.1f cycles a pixel, limit %0.1f", cycles_per_pixel(), limit));
+    end
     reg_check(STATUS, 32'h0, STATUS_MARKER_ERROR | STATUS_CONFIG_REFUSED);
   endtask
 
@@ -616,6 +619,7 @@ module cfpd_tb;
   // which must happen within a bounded number of beats.
   task automatic test_backpressure();
     bench_case source = load_case("workload_k2");
+    localparam int STALL_AFTER[2] = '{4, 10};
     longint beats_at_stall;
     int low_cycles;
     int stall_cycles;
@@ -633,8 +637,10 @@ module cfpd_tb;
 
     fork
       wait_outputs();
-      begin
-        wait_outputs_checked(4);
+      // Two long stalls, so that the backlog behind each holds pixels with
+      // low and with high index bits.
+      foreach (STALL_AFTER[stall]) begin
+        wait_outputs_checked(STALL_AFTER[stall]);
         ready_hold = 1'b1;
         beats_at_stall = beats_taken;
         low_cycles = 0;
@@ -1161,9 +1167,9 @@ module cfpd_tb;
     join_none
 
     case (test_name)
-      "workload": test_throughput("workload_k2", "cycles_per_pixel");
-      "k1": test_throughput("k1", "cycles_per_pixel_k1");
-      "k3": test_throughput("k3", "cycles_per_pixel_k3");
+      "workload": test_throughput("workload_k2", "cycles_per_pixel", 820.0);
+      "k1": test_throughput("k1", "cycles_per_pixel_k1", 820.0);
+      "k3": test_throughput("k3", "cycles_per_pixel_k3", 1100.0);
       "backpressure": test_backpressure();
       "markers": test_markers();
       "config": test_config();
