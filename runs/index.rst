@@ -28,3 +28,13 @@ use ideal clocks.
      - not run
      - 42,711 cells at LANES 4
      - trial_synthesis.rst
+   * - placed
+     - ``e7a0ace``
+     - detailed placement
+     - +0.278
+     - 0
+     - +0.088
+     - not run
+     - not run
+     - 48.8%, 54,213 cells
+     - placed.rst
