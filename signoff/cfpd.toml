@@ -26,3 +26,45 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+# Register handshake between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_registers.answer_toggle"]
+stages = 3
+gated_by = ["u_registers.u_ring_reset_sync.stage", "u_ring.u_main_reset_sync.stage"]
+reason = "request and answer toggles of the register handshake; each chain is cleared by the other domain's synchronized reset, which has one stage fewer, so the clear always comes first"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request"]
+to = ["u_registers.held_address", "u_registers.held_data", "u_registers.held_write"]
+reason = "the ring's receive register holds the request, which the main domain captures only after the synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.answer_data", "u_registers.answer_refused"]
+to = ["u_ring.response"]
+reason = "the answer is held in the main domain and loaded into the response only after the synchronized answer toggle changes"
+
+# Resets into each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n enters the main domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ring.u_main_reset_sync.stage"]
+modes = ["func"]
+reason = "rst_n reaches the ring domain through a two-stage synchronizer used as a synchronous clear of the handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_registers.u_ring_reset_sync.stage"]
+modes = ["func"]
+reason = "ring_rst_n reaches the main domain through a two-stage synchronizer used as a synchronous clear of the handshake"
