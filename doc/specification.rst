@@ -417,6 +417,59 @@ written only while the engine is idle, which makes every tile of a run use one
 configuration. Clearing ``enable`` stops intake at the next tile boundary, and
 the pixels already taken are delivered before ``idle`` rises.
 
+Floorplan
+---------
+
+The outline is a 3:2 rectangle sized for 48% utilization, counting standard
+cells (with their scan twins), taps and macros over the core. With the
+synthesized netlist of 42,987 cells this gives a core of 3,309.2 by 2,208.6 um
+inside a 10 um margin, so the die is 3,329.5 by 2,230.4 um. The ten macros
+(683.1 by 416.54 um each, 2.85 mm2 in all) take 39% of the core.
+
+.. code-block:: text
+
+   north   E0(MY) E1(R0)   E2(MY) E3(R0)        | east column
+           ----------------------------------------+ (coh_* pins,
+   west    projector  registers   F0(MY) F1(R0)    |  north part)
+   smp_*              correlator, normalizer       |
+           ----------------------------------------+
+   south   E4(R180) E5(MX)  E6(R180) E7(MX)        | ring, scan, resets
+                     clk, ring_clk between E5, E6
+
+The ensemble halves form a north row (``u_ens0`` to ``u_ens3``) and a south row
+(``u_ens4`` to ``u_ens7``), with their port-0 pins facing the band between them.
+Port 0's pins lie on one long edge and one short edge near a corner, so each
+pair is mirrored about a 60 um channel that both pairs' short-edge pins share,
+and the pairs stand 40 um apart. The columns start 20 um in from the west core
+edge, which leaves an east column of about 397 um free of macros. The rows stand
+20 um in from the north and south core edges, because the unused port's
+``clk1`` and ``addr1[1:0]`` pins lie on the far long edge and need room for
+their tie cells and for full rows with taps. Each row's top edge sits 0.8 um
+above a multiple of 6.9 um, where the macro pins meet the routing tracks. The
+filtered SRAMs (``u_flt0`` in MY, ``u_flt1`` in R0) stand in the middle of the
+1,335 um band, under the two eastern ensemble columns, with at least 150 um of
+rows above and below them. Every macro has a 3 um halo.
+
+Each SRAM's input registers and read-capture registers are placed in the rows
+at its port-0 pins before global placement. Read data appears about 0.5 ns after
+the falling edge and leaves half a period, and ``dout0`` may drive 27.6 fF at
+most, so the capture registers stand within 18 um of their pins (12.5 um on
+median) and load each ``dout0`` with at most 4.9 fF.
+
+Samples enter on the west edge, level with the band's middle, on met3. The
+coherence port leaves on the east edge level with the north row, on met3. The
+ring, scan and reset pins sit on the south edge under the east column, and the
+two clocks enter from the south edge in the gap between the middle SRAMs of the
+south row, on met2. Pins stand 2.72 um apart.
+
+Signals route on met1 to met4. The grid has met1 rails, met4 stripes 1.6 um wide
+every 54.28 um and met5 straps 3.2 um wide every 54.4 um that run the full
+width of the die, with the supply pins on met5. Each SRAM keeps its own met4
+ring, which the met5 straps cross and join. The chip grid feeds the straps at
+their east and west ends, and the IR-drop analysis uses those feed points. It
+counts 5 mW for each SRAM on top of the macro's own Liberty power, so the
+figure is conservative.
+
 Unit interfaces
 ---------------
 
