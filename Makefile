@@ -17,6 +17,8 @@ export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export LIB_SLOW = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 export LIB_FAST = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TYPICAL = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RCX_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export SRAM_LEF = $(VIEWS)/$(SRAM).lef
 export SRAM_LIB = $(VIEWS)/$(SRAM)_TT_1p8V_25C.lib
 export SDC_FUNC = constraints/cfpd_func.sdc
@@ -27,7 +29,7 @@ export NETLIST = $(FLOW_BUILD)/synth/$(TOP).v
 B = $(FLOW_BUILD)
 LAYOUT_COMMON = flow/cells.tcl flow/settings.tcl flow/lib.tcl flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place clock picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
+.PHONY: all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes
@@ -104,8 +106,67 @@ $(B)/clock.odb: $(B)/clock.sum
 
 clock: $(B)/clock.odb
 
+# Routing
+$(B)/global_route.sum: flow/global_route.tcl $(LAYOUT_COMMON) $(B)/clock.odb FORCE
+	$(content_stamp)
+
+$(B)/global_route.odb: $(B)/global_route.sum
+	$(call layout,$(B)/logs/global_route.log,flow/global_route.tcl)
+
+$(B)/routed.sum: flow/detail_route.tcl $(LAYOUT_COMMON) $(B)/global_route.odb FORCE
+	$(content_stamp)
+
+$(B)/routed.odb: $(B)/routed.sum
+	$(call layout,$(B)/logs/routed.log,flow/detail_route.tcl)
+
+# Repair on extracted wires
+$(B)/repaired.sum: flow/route_repair.tcl $(LAYOUT_COMMON) $(B)/routed.odb FORCE
+	$(content_stamp)
+
+$(B)/repaired.odb: $(B)/repaired.sum
+	$(call layout,$(B)/logs/repaired.log,flow/route_repair.tcl)
+
+route: $(B)/repaired.odb
+
+# Fillers and the final database
+$(B)/final.sum: flow/final.tcl $(LAYOUT_COMMON) $(B)/repaired.odb FORCE
+	$(content_stamp)
+
+$(B)/final.odb: $(B)/final.sum
+	$(call layout,$(B)/logs/final.log,flow/final.tcl)
+
+final: $(B)/final.odb
+
+# Hand-off views: GDS, DEF, netlist, LEF abstract, constraints, and Liberty and SPEF for each corner
+HANDOFF = $(B)/final
+export HANDOFF
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+CORNERS = slow typical fast
+
+$(HANDOFF)/$(TOP).gds: $(B)/final.odb flow/gds.py
+	@mkdir -p $(HANDOFF)
+	$(PYTHON_EXE) flow/gds.py $(B)/final.def $(PLATFORM_DIR)/sky130hd.lyt $@.new $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) -- $(CELL_GDS) $(SRAM_GDS) > $(B)/logs/gds.log
+	mv $@.new $@
+
+gds: $(HANDOFF)/$(TOP).gds
+
+$(HANDOFF)/$(TOP).lef: $(B)/final.odb flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/$(TOP)_slow.lib
+	@mkdir -p $(HANDOFF)
+	$(call layout,$(B)/logs/views.log,flow/views.tcl)
+
+# The Liberty views are timed without the port drivers and derates of the constraints.
+$(HANDOFF)/$(TOP)_views.sdc: $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
+
+$(HANDOFF)/$(TOP)_%.lib: $(B)/final.odb flow/views_corner.tcl $(HANDOFF)/$(TOP)_views.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/$(TOP)_views.sdc $(call layout,$(B)/logs/views_$*.log,flow/views_corner.tcl)
+
+views: gds $(HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+
 clean-flow:
-	rm -rf $(B)/synth $(B)/logs $(B)/reports $(B)/*.odb $(B)/*.def $(B)/*.sum
+	rm -rf $(B)/synth $(B)/logs $(B)/reports $(B)/final $(B)/*.odb $(B)/*.def $(B)/*.sum
 
 # Picture of the placed layout
 PYTHON_EXE ?= python3
@@ -113,7 +174,10 @@ PICTURE_WIDTH ?= 1200
 runs/cfpd_placed.png: $(B)/placed.odb flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(B)/placed.def $@ $(PICTURE_WIDTH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) > $(B)/logs/picture.log
 
-picture: runs/cfpd_placed.png
+runs/cfpd_routed.png: $(B)/final.odb flow/picture_routed.py
+	$(PYTHON_EXE) flow/picture_routed.py $(B)/final.def $(PLATFORM_DIR)/sky130hd.lyt $@ $(PICTURE_WIDTH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) > $(B)/logs/picture_routed.log
+
+picture: runs/cfpd_placed.png runs/cfpd_routed.png
 
 # Checks
 define run_check
@@ -149,3 +213,4 @@ layout-script:
 	$(call layout,$(B)/logs/script.log,$(SCRIPT))
 
 include ci.mk
+include tools/checks.mk

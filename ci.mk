@@ -18,4 +18,11 @@ signoff-ci:
 signoff-early: $(B)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def --out $(SIGNOFF_OUT)/early
 
-ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early
+ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan check-scan-bad check-equiv
+
+# Whole sign-off: the layout to GDS and views, the sign-off command, then the project's own checks on the final layout
+signoff: views picture
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cfpd
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final
+	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(CHECKS_BUILD)/netlist/final.v
+	$(MAKE) --no-print-directory check-scan NETLIST_STAGE=final

@@ -1,10 +1,21 @@
-# Clock trees of cfpd, with the constraints read again so that port budgets follow the tree
+# Clock trees of cfpd, then timing repair in both modes
 set previous placed
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -sink_clustering_enable -max_skew 0.3
+# Trees
+# The trees take plain inverters and buffers, whose stages are faster at the slow corner than those of the clkbuf cells.
+# With clkbuf_8 and clkbuf_16 alone the tree of clk was 1.3 ns later, and with buffers alone 1 ns later.
+set tree_cells {}
+foreach family {inv buf} {
+    foreach drive {2 4 6 8 12 16} {
+        lappend tree_cells sky130_fd_sc_hd__${family}_$drive
+    }
+}
+set cts_options {}
+run_hook clock_tree
+clock_tree_synthesis -buf_list $tree_cells {*}$cts_options
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -12,13 +23,16 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 run_hook constraints
+add_shift_mode
 estimate_parasitics -placement
 
-repair_timing -setup
-repair_timing -hold
+# Repair
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+report_clock_latency
 report_stage clock
 save_stage clock

@@ -4,8 +4,13 @@ source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-# Limits first; the hook lets scan_en, which case analysis holds, get its buffer tree too.
-repair_design {*}$repair_design_options
+# Every port that switches gets a buffer of its own at the pin.
+buffer_ports -inputs -outputs
+
+# Limits first, with the scan controls free so that their buffer trees are sized too
+free_scan_controls
+repair_design {*}$repair_design_options -slew_margin 20 -cap_margin 20
+hold_scan_controls
 detailed_placement
 
 estimate_parasitics -placement

@@ -122,7 +122,8 @@ repair_tie_fanout -separation 1.0 $tie_cell/HI
 
 # Pins
 # Samples enter on the west edge level with the band, the coherence output leaves on the east edge level with the north row,
-# and clocks, resets, the ring and scan sit on the south edge below the east column.
+# and resets, the ring and scan sit on the south edge below the east column. The clocks enter from the south edge in the
+# gap between the middle SRAMs of the south row.
 proc place_edge_pins {ports edge from to layer} {
     set count [llength $ports]
     set step [expr {($to - $from) / $count}]
@@ -161,7 +162,14 @@ set north_middle [expr {$north_y + $sram_height / 2.0}]
 place_edge_pins $east_ports east [expr {$north_middle - $east_span / 2}] [expr {$north_middle + $east_span / 2}] [dict get $pin_layers east]
 
 set south_ports [ports {*}[dict get $pin_edges south]]
+foreach pin $clock_pins {
+    set south_ports [lsearch -all -inline -not -exact $south_ports $pin]
+}
 place_edge_pins $south_ports south [expr {$east_column + 20.0}] [expr {$core_right - 20.0}] [dict get $pin_layers south]
+
+set gap_left [expr {[lindex $columns 1] + $sram_width}]
+set gap_right [lindex $columns 2]
+place_edge_pins $clock_pins south $gap_left $gap_right [dict get $pin_layers south]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo

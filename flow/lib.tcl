@@ -48,7 +48,12 @@ proc may_end_chain {name} {
     if {[regexp $::synchronizer_flops $name]} {
         return 0
     }
-    set net [[[[block] findInst $name] findITerm Q] getNet]
+    # A chain ends on a flop with a reset, so that scan_out is known after reset in functional mode.
+    set inst [[block] findInst $name]
+    if {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} {
+        return 0
+    }
+    set net [[$inst findITerm Q] getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} {
         return 1
     }
@@ -87,7 +92,46 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/$name.hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$name.limits.txt
     report_design_area
-    report_worst_slack -max -digits 3
-    report_tns -digits 3
-    report_worst_slack -min -digits 3
+    foreach scene [sta::scenes] {
+        set setup [expr {[sta::worst_slack_scene $scene max] * 1e9}]
+        set total [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]
+        set hold [expr {[sta::worst_slack_scene $scene min] * 1e9}]
+        puts [format "slack %s: setup %.3f ns, TNS %.3f ns, hold %.3f ns" [$scene name] $setup $total $hold]
+    }
+}
+
+# Scan shift beside the functional mode, at both corners, so that repair also sees hold on the scan paths
+proc add_shift_mode {} {
+    read_sdc -mode shift $::env(SDC_SHIFT)
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    define_scene shift_slow -mode shift -liberty [list $::env(LIB_SLOW) $::env(SRAM_LIB)]
+    define_scene shift_fast -mode shift -liberty [list $::env(LIB_FAST) $::env(SRAM_LIB)]
+    set_mode func
+}
+
+# Case analysis leaves the nets of the scan controls without slews, so their buffer trees would pass every limit check
+# here and fail sign-off's. Repairs that must see them lift the case analysis first; the constraints are read again after.
+proc free_scan_controls {} {
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+proc hold_scan_controls {} {
+    read_sdc $::env(SDC_FUNC)
+    uplevel #0 run_hook constraints
+}
+
+# Extracted parasitics for each scene: slow scenes with the maximum rules, fast ones with the minimum
+proc extract_corners {} {
+    set spef_dir $::env(FLOW_BUILD)/scratch
+    file mkdir $spef_dir
+    foreach {rules role} {max slow min fast} {
+        extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
+        write_spef $spef_dir/$rules.spef
+        foreach scene [sta::scenes] {
+            if {[string match *$role [$scene name]]} {
+                read_spef -corner [$scene name] $spef_dir/$rules.spef
+            }
+        }
+    }
 }

@@ -31,6 +31,9 @@ set pin_edges {
     east {coh_valid coh_ready coh_value* coh_pixel*}
     south {scan_in* scan_en scan_mode rst_n clk ring_clk ring_rst_n ring_in ring_out scan_out*}
 }
+# The clock pins stand in the gap between the middle pair of the south row, so that both trees start near the middle of the
+# die rather than at its south-east corner.
+set clock_pins {clk ring_clk}
 set pin_pitch 2.72
 set pin_layers {west met3 east met3 south met2}
 

@@ -20,6 +20,7 @@ if {$previous eq ""} {
     read_db $build/$previous.odb
 }
 
+set_mode func
 read_sdc $::env(SDC_FUNC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells

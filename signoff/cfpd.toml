@@ -5,8 +5,17 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/cfpd.v"
-def = "build/flow/final/cfpd.def"
+def = "build/flow/final.def"
 gds = "build/flow/final/cfpd.gds"
+
+[timing]
+max_slew_ns = 1.0
+
+# The SRAM Liberty limits these inputs to 0.04 ns, which no cell of the library can drive; the constraints hold them to
+# the design's own limit instead.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*"]
+reason = "the SRAM view asks 0.04 ns of slew on its address and mask inputs, below what any sky130hd cell drives"
 
 [[mode]]
 name = "func"
