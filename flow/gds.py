@@ -36,10 +36,15 @@ missing = sorted(name for name in abstracts - found if not name.startswith("VIA_
 if missing:
     sys.exit("gds: no layout for " + ", ".join(missing))
 
-# Cells of the libraries that the design does not use
+# Cells of the libraries that the design does not use. prune_cell keeps subcells that the design still uses, since
+# some library cells contain others.
+placed = sum(1 for _ in top.each_inst())
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
+kept = {layout.cell(index).name for index in top.each_child_cell()}
+if kept != abstracts or sum(1 for _ in top.each_inst()) != placed:
+    sys.exit("gds: cells lost while removing unused library cells: " + ", ".join(sorted(abstracts - kept)))
 
 # Pin shapes (datatype 16) are drawn on the metal too (datatype 20), so that wires of the next level reach them.
 for metal in range(68, 73):
