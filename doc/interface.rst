@@ -10,8 +10,11 @@ specification (section "Arithmetic").
 Ports
 -----
 
-Every functional input lands in a flip-flop and every functional output leaves
-one. Outputs have no combinational path from any input.
+Every functional input reaches only flip-flop inputs, and every functional
+output leaves a flip-flop, so no path runs from an input to an output.
+``coh_ready`` is the one input with logic behind it: it drives the load enables
+of the output registers and the skid buffer, because registering it first
+would lose or repeat a value under the valid/ready rule.
 
 .. list-table::
    :header-rows: 1
