@@ -470,6 +470,17 @@ their east and west ends, and the IR-drop analysis uses those feed points. It
 counts 5 mW for each SRAM on top of the macro's own Liberty power, so the
 figure is conservative.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``cdbcc95``, after the first full pass to GDS and
+sign-off showed no change that the RTL must make. At freeze the synthesized
+netlist has 42,987 cells (12,637 registers) and 3,351,563 um2 of cell area, of
+which 506,178 um2 are standard cells and 2,845,385 um2 the ten SRAMs. Scan
+twins and taps included, 48% utilization gives a core of 7.31 mm2, which as a
+3:2 rectangle on the row grid is 3,309.2 by 2,208.6 um. Any later RTL change
+needs a reason from a report, a review or a failing test, named in its commit.
+
 Unit interfaces
 ---------------
 

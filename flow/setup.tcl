@@ -26,5 +26,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 # A tie cell beside some cells breaks a poly spacing rule, so it keeps a free site on each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# and2_0's nitride poly cut has a finger 0.16 um in from its left edge, which comes closer than 0.27 um (npc.2) to
+# the cut of an abutting o21ai_0 or clkbuf_1, so it keeps a free site on each side too.
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1 -right 1
 set repair_design_options {}
 run_hook constraints

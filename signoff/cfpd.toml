@@ -77,3 +77,14 @@ from = ["ring_rst_n"]
 to = ["u_registers.u_ring_reset_sync.stage"]
 modes = ["func"]
 reason = "ring_rst_n reaches the main domain through a two-stage synchronizer used as a synchronous clear of the handshake"
+
+# Outline fixed at RTL freeze: 48% utilization as a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 7430000
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.45
+max = 1.55
