@@ -38,3 +38,43 @@ use ideal clocks.
      - not run
      - 48.8%, 54,213 cells
      - placed.rst
+   * - routed
+     - ``c6f33cc``
+     - final layout, views
+     - +0.064 (flow)
+     - 0
+     - +0.109
+     - 0
+     - 0 router
+     - 49.5%, 59,744 cells
+     - routed.rst
+   * - sign-off 1
+     - ``c6f33cc``
+     - whole sign-off, FAIL (drc, lvs)
+     - +1.857
+     - 0
+     - +0.088
+     - 0
+     - 3,663 cells missing in GDS
+     - 49.5%
+     - signoff.rst
+   * - sign-off 2
+     - ``9f6f40b``
+     - whole sign-off, FAIL (drc)
+     - +1.857
+     - 0
+     - +0.088
+     - 0
+     - 2 (npc.2)
+     - 49.5%
+     - signoff.rst
+   * - sign-off 3
+     - ``3a14cd0``
+     - whole sign-off, PASS
+     - +1.971
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 49.5%, 59,455 cells
+     - signoff.rst
