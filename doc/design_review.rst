@@ -5,19 +5,21 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. A second round of cases (R1 to R4) came later
 from a reading of the plan and the requirements. Every finding below changed
-the specification or was answered there. The last column names the bench run
+the specification or was answered there. The last two columns name the bench run
 (``test=NAME`` in ``design.json``), assertion or flow run that covers it, and
-its result is in the runs table.
+its result in the bench and the passing sign-off run (sign-off 3 in the runs
+table).
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 40 9 27 18
+   :widths: 6 34 8 24 14 14
 
    * - id
      - failing case
      - severity
      - fix, or reason for none
      - covered by
+     - result
    * - DR1
      - Sums issued by lower element send pair (0,6) long before ``E_6``. Up to
        27 pairs wait for their second energy, a short queue fills and the
@@ -28,6 +30,7 @@ its result is in the runs table.
        specification ("Queue depth").
      - ``test=workload`` (cycles a pixel at most 820), the normalizer's
        queue-overflow assertion in every run
+     - 811.9 cycles a pixel; the assertion never fired
    * - DR2
      - A reset of one domain alone leaves the ring handshake toggles out of
        step. The other side then executes a half-reset request, replays a
@@ -37,6 +40,7 @@ its result is in the runs table.
        on the other clock. Held fields have no reset.
      - ``test=ring_reset``, ``test=main_reset`` (each reset at every cycle of
        a write and a read handshake)
+     - pass at all 63 offsets of each handshake
    * - DR3
      - A two-flop release of ``ring_rst_n`` loses the first two bits of a
        frame that starts on the first ``ring_clk`` edge after release. The
@@ -46,12 +50,14 @@ its result is in the runs table.
        with the ring budget. Only its path into ``clk`` is synchronized.
      - ``test=ring_reset`` (frame on the first edge), recovery and removal in
        sign-off timing
+     - pass; recovery and removal met (removal +0.50 ns at ff)
    * - DR4
      - All lanes finish a sum in the same cycle every 16 cycles, not one every
        four cycles.
      - minor
      - A holding register for each lane, drained in issue order.
      - lane overwrite assertion in the correlator, ``test=workload``
+     - assertion never fired; 811.9 cycles a pixel
    * - DR5
      - At the start of a pixel three units queue for one ensemble read port,
        which gives about 720 cycles a pixel at K = 2 rather than 683.
@@ -59,6 +65,7 @@ its result is in the runs table.
      - Two read ports (even and odd element SRAM) serve two units in the same
        cycle. Fill and drain at most 8 cycles an element.
      - ``test=workload`` at K = 2, ``test=k3`` prints its cycles a pixel
+     - 811.9 at K = 2; K = 3 gives 1,050.3
    * - DR6
      - Three lanes give 1,083 cycles a pixel. At five and six lanes nine
        slots, one converter and one read port limit the rate.
@@ -66,12 +73,14 @@ its result is in the runs table.
      - ``LANES`` 4 to 6 only, with slots, projector units and converters from
        the sizing table.
      - trial-synthesis record in the runs
+     - LANES 4 chosen (42,711 cells; 52,551 at 5, 55,800 at 6)
    * - DR7
      - One normalizer multiplier for conversion and scaling needs 988 cycles
        a pixel against 812.
      - minor
      - The converter and the pair scaling each have a multiplier.
      - ``test=workload``
+     - 811.9 cycles a pixel
    * - DR8
      - A write of K = 0 while stopped leaves the units without output, and the
        engine never stops again.
@@ -79,18 +88,21 @@ its result is in the runs table.
      - K takes only 1 to 3. A write of 0 is refused and sets
        ``config_refused``.
      - ``test=config``
+     - pass
    * - DR9
      - The locked size bar is 76,000 cells, twice the planned 38,000.
      - serious as raised
      - No change. The bar is a ceiling against a runaway netlist. The size is
        set by choosing ``LANES`` nearest 38,000 at trial synthesis.
      - trial-synthesis record, sign-off size check
+     - size check passed (42,977 of at most 114,000)
    * - DR10
      - Sign-off adds the 5 mW per SRAM to the macro's own Liberty power, so IR
        drop is judged at up to 7.3 mW a macro.
      - minor
      - No change. The figure is conservative, and the runs say so.
      - the ``ir`` check of every full sign-off run
+     - passed, 0.34% at the strap ends
    * - DR11
      - The revision's budgets and 300-cell cap are not locked, and the
        crossing data paths have no bound.
@@ -100,6 +112,7 @@ its result is in the runs table.
        period.
      - the revision's sign-off run, the ``constrained`` and ``crossings``
        checks
+     - constrained and crossings passed in the passing sign-off run; the revision is not run yet
    * - DR12
      - The unused port's ``clk1`` and ``addr1[1:0]`` pins lie on the macro's
        far long edge, which meets the core boundary when a row is flush with
@@ -108,6 +121,7 @@ its result is in the runs table.
      - Macro rows stand about 20 um in from the core edge. ``csb1`` is tied
        high and ``clk1`` low.
      - floorplan check in CI, structure and routing checks
+     - floorplan check passed on the final layout; structure and routing passed
    * - R1
      - The asynchronous assertion of one domain's reset clears the toggle
        synchronizers in the other domain, and the write strobe there ends
@@ -119,6 +133,7 @@ its result is in the runs table.
        two, so the clear arrives first.
      - ``test=ring_reset`` (value is old or new, never torn); the structure
        is checked by ``crossings``
+     - pass; crossings passed (8 of 8)
    * - R2
      - "Stopped" was undefined. New coefficients could reach pixels that were
        taken before ``enable`` was cleared.
@@ -127,6 +142,7 @@ its result is in the runs table.
        left. ``idle`` is a status bit and the only unlock for K and the
        coefficients.
      - ``test=config``
+     - pass
    * - R3
      - Reset left K at 0, the value that a write may not set, and an enable
        without configuration started a projector with no passes.
@@ -134,6 +150,7 @@ its result is in the runs table.
      - K resets to 1. With the coefficients at 0 the projector then passes
        samples through.
      - ``test=config`` (enable without configuration)
+     - pass
    * - R4
      - The pixel index had no origin and shifted by four after a dropped
        tile.
@@ -141,3 +158,4 @@ its result is in the runs table.
      - Tiles are numbered at ingest, dropped ones included, and the number
        travels with the tile. It restarts at 0 when ``enable`` is set.
      - ``test=markers``, ``test=config``
+     - pass
