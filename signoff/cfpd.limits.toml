@@ -63,3 +63,14 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 820
+
+# outline fixed at RTL freeze: cells and SRAMs at 48% of the core, a rectangle of about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 7430000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.45
+max = 1.55
