@@ -1,5 +1,5 @@
-# Holds a saved step to the floorplan and scan targets of the settings: utilization, keep-outs, pin edges, SRAM orientations,
-# scan chains and routing layers. CHECK_STAGE names the step; CHECK_CASE may name a script that alters the design first.
+# Holds a saved step to the floorplan and scan targets of the settings: outline, utilization, SRAM places and keep-outs,
+# pin places, scan chains and routing layers. CHECK_STAGE names the step; CHECK_CASE may name a script that alters the design first.
 set previous $::env(CHECK_STAGE)
 source flow/setup.tcl
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -11,8 +11,22 @@ proc fail {check detail} {
     puts "check: $check FAILED: $detail"
 }
 
-# Utilization: cells, taps and SRAMs over the core
+# Outline
+set die [[block] getDieArea]
 set core [[block] getCoreArea]
+set outline [list [microns [$die dx]] [microns [$die dy]]]
+set core_now [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+foreach {name now fixed} [list die $outline $die_size core $core_now $core_box] {
+    foreach a $now b $fixed {
+        if {abs($a - $b) > 0.005} {
+            fail outline "$name is $now um, not $fixed"
+            break
+        }
+    }
+}
+
+# Utilization: cells, taps and SRAMs over the core
+
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
 foreach inst [[block] getInsts] {
@@ -35,10 +49,14 @@ foreach inst [sram_instances] {
         fail orientation "[$inst getName] belongs to neither buffer"
         continue
     }
-    if {[$inst getOrient] ne [dict get $sram_orientations $short]} {
-        fail orientation "$short is [$inst getOrient], not [dict get $sram_orientations $short]"
+    lassign [dict get $sram_places $short] x y orientation
+    if {[$inst getOrient] ne $orientation} {
+        fail orientation "$short is [$inst getOrient], not $orientation"
     }
     set box [$inst getBBox]
+    if {abs([microns [$box xMin]] - $x) > 0.005 || abs([microns [$box yMin]] - $y) > 0.005} {
+        fail sram_place "$short stands at [microns [$box xMin]] [microns [$box yMin]], not $x $y"
+    }
     set gap [microns [expr {min([$box yMin] - [$core yMin], [$core yMax] - [$box yMax])}]]
     if {[string match u_ens* $short] && ($gap < $row_standoff - $macro_y_pitch || $gap > $row_standoff + $macro_y_pitch)} {
         fail keep_out "$short stands [format %.1f $gap] um from the core edge, not about $row_standoff um"
@@ -62,19 +80,31 @@ foreach inst [[block] getInsts] {
     }
 }
 
-# Pins on their edges
-set die [[block] getDieArea]
-dict for {edge patterns} $pin_edges {
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            set name [get_full_name $port]
-            set pin [[[block] findBTerm $name] getBBox]
-            set side [expr {[$pin xMin] <= [$die xMin] ? "west" : [$pin xMax] >= [$die xMax] ? "east" :
-                            [$pin yMin] <= [$die yMin] ? "south" : [$pin yMax] >= [$die yMax] ? "north" : "inside"}]
-            if {$side ne $edge} {
-                fail pins "$name lies on the $side edge, not the $edge"
+# Pins on their edges, at their places
+foreach row $pin_rows {
+    lassign $row edge layer position pitch patterns
+    foreach name [pin_row_ports $patterns] {
+        set bterm [[block] findBTerm $name]
+        set pin [$bterm getBBox]
+        set side [expr {[$pin xMin] <= [$die xMin] ? "west" : [$pin xMax] >= [$die xMax] ? "east" :
+                        [$pin yMin] <= [$die yMin] ? "south" : [$pin yMax] >= [$die yMax] ? "north" : "inside"}]
+        set along [expr {$side in {west east} ? [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]] :
+                         [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]}]
+        set layers {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
             }
         }
+        set layers [lsort -unique $layers]
+        if {$side ne $edge} {
+            fail pins "$name lies on the $side edge, not the $edge"
+        } elseif {abs($along - $position) > 0.005} {
+            fail pins "$name lies at $along um along the $edge edge, not $position"
+        } elseif {$layers ne $layer} {
+            fail pins "$name is on $layers, not $layer"
+        }
+        set position [expr {$position + $pitch}]
     }
 }
 

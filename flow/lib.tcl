@@ -135,3 +135,31 @@ proc extract_corners {} {
         }
     }
 }
+
+# Ports of a pin row, in order: each pattern's matches sorted by bit
+proc pin_row_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set matched [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+        if {![llength $matched]} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}$matched
+    }
+    return $names
+}
+
+# Parasitics of a routed stage, as extracted by flow/extract.tcl: slow scenes with the maximum rules, fast ones with the minimum
+proc read_corner_parasitics {stage} {
+    foreach {rules role} {max slow min fast} {
+        set spef $::env(FLOW_BUILD)/spef/$stage.$rules.spef
+        if {![file exists $spef]} {
+            error "no parasitics $spef"
+        }
+        foreach scene [sta::scenes] {
+            if {[string match *$role [$scene name]]} {
+                read_spef -corner [$scene name] $spef
+            }
+        }
+    }
+}

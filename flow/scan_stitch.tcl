@@ -104,6 +104,35 @@ proc stitch_chain {index flops falling} {
     return [llength $order]
 }
 
+# A strip in which no flop may end a chain takes the nearest flop that may from the strip beside it.
+proc balance_enders {strips} {
+    for {set index 0} {$index < [llength $strips]} {incr index} {
+        set members [lindex $strips $index]
+        if {[llength [lmap flop $members {if {[may_end_chain $flop]} {set flop} else continue}]]} {
+            continue
+        }
+        set neighbour [expr {$index > 0 ? $index - 1 : $index + 1}]
+        set edge [lindex [flop_centre [lindex $members [expr {$index > 0 ? 0 : "end"}]]] 0]
+        set best ""
+        foreach flop [lindex $strips $neighbour] {
+            if {[may_end_chain $flop]} {
+                set distance [expr {abs([lindex [flop_centre $flop] 0] - $edge)}]
+                if {$best eq "" || $distance < $nearest} {
+                    set best $flop
+                    set nearest $distance
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "scan: neither strip $index nor strip $neighbour holds a flop that may end a chain"
+        }
+        puts "scan: strip $index takes $best from strip $neighbour to end its chain"
+        lset strips $neighbour [lsearch -all -inline -not -exact [lindex $strips $neighbour] $best]
+        lset strips $index [concat $members [list $best]]
+    }
+    return $strips
+}
+
 set band [dbu 40.0]
 set chain 0
 foreach clock {clk ring_clk} count [list $clk_chains $ring_chains] {
@@ -111,8 +140,11 @@ foreach clock {clk ring_clk} count [list $clk_chains $ring_chains] {
     set falling [lmap cell [all_registers -fall_clock $clock -cells -edge_triggered] {get_full_name $cell}]
     set by_x [lsort -integer -index 0 [lmap flop $flops {list [lindex [flop_centre $flop] 0] $flop}]]
     set size [expr {int(ceil(double([llength $by_x]) / $count))}]
+    set strips {}
     for {set strip 0} {$strip < $count} {incr strip} {
-        set members [lmap entry [lrange $by_x [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]] {lindex $entry 1}]
+        lappend strips [lmap entry [lrange $by_x [expr {$strip * $size}] [expr {($strip + 1) * $size - 1}]] {lindex $entry 1}]
+    }
+    foreach members [balance_enders $strips] {
         set half [expr {[llength $members] / 2}]
         set west [lrange $members 0 [expr {$half - 1}]]
         set east [lrange $members $half end]
