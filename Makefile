@@ -29,7 +29,7 @@ export NETLIST = $(FLOW_BUILD)/synth/$(TOP).v
 B = $(FLOW_BUILD)
 LAYOUT_COMMON = flow/cells.tcl flow/settings.tcl flow/lib.tcl flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(SDC_FUNC)
 
-.PHONY: all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
+.PHONY: timing clock-report all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes
@@ -137,6 +137,28 @@ $(B)/final.odb: $(B)/final.sum
 
 final: $(B)/final.odb
 
+# Parasitics of a routed stage at each corner, extracted with the kit's rules and via resistances as sign-off extracts them.
+# The layout tool's own extraction read about a fifth more capacitance on short nets, and setup up to 0.13 ns worse.
+$(B)/spef/%.max.spef: $(B)/%.odb flow/extract.tcl
+	@mkdir -p $(B)/spef $(B)/logs
+	EXTRACT_STAGE=$* openroad -threads $(THREADS) -no_splash -exit -log $(B)/logs/extract_$*.log flow/extract.tcl > /dev/null || \
+		{ tail -n 20 $(B)/logs/extract_$*.log; exit 1; }
+
+# Timing of the final layout on those parasitics: reports and the slack at every endpoint
+TIMING_STAGE ?= final
+TIMING_OUT = $(B)/reports/$(TIMING_STAGE).endpoints.tsv
+export TIMING_STAGE TIMING_OUT
+$(TIMING_OUT): $(B)/$(TIMING_STAGE).odb $(B)/spef/$(TIMING_STAGE).max.spef flow/timing.tcl $(LAYOUT_COMMON)
+	$(call layout,$(B)/logs/timing_$(TIMING_STAGE).log,flow/timing.tcl)
+
+timing: $(TIMING_OUT)
+
+# Clock trees of a routed stage as built: sinks, levels, cells, insertion delay, skew, slew and pulse width at ss and ff
+CLOCK_STAGE ?= final
+export CLOCK_STAGE
+clock-report: $(B)/$(CLOCK_STAGE).odb $(B)/spef/$(CLOCK_STAGE).max.spef flow/clock_report.tcl
+	$(call layout,$(B)/logs/clock_report_$(CLOCK_STAGE).log,flow/clock_report.tcl)
+
 # Hand-off views: GDS, DEF, netlist, LEF abstract, constraints, and Liberty and SPEF for each corner
 HANDOFF = $(B)/final
 export HANDOFF
@@ -160,10 +182,10 @@ $(HANDOFF)/$(TOP)_views.sdc: $(SDC_FUNC)
 	@mkdir -p $(HANDOFF)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(B)/final.odb flow/views_corner.tcl $(HANDOFF)/$(TOP)_views.sdc
+$(HANDOFF)/$(TOP)_%.lib: $(B)/final.odb $(B)/spef/final.max.spef flow/views_corner.tcl $(HANDOFF)/$(TOP)_views.sdc
 	VIEW_CORNER=$* VIEW_SDC=$(HANDOFF)/$(TOP)_views.sdc $(call layout,$(B)/logs/views_$*.log,flow/views_corner.tcl)
 
-views: gds $(HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+views: gds timing $(HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
 
 clean-flow:
 	rm -rf $(B)/synth $(B)/logs $(B)/reports $(B)/final $(B)/*.odb $(B)/*.def $(B)/*.sum
@@ -214,3 +236,4 @@ layout-script:
 
 include ci.mk
 include tools/checks.mk
+

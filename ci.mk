@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/cfpd.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci test-model signoff-ci signoff-early signoff
+.PHONY: ci test-model signoff-ci signoff-early signoff check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
@@ -26,3 +26,20 @@ signoff: views picture
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(CHECKS_BUILD)/netlist/final.v
 	$(MAKE) --no-print-directory check-scan NETLIST_STAGE=final
+	$(MAKE) --no-print-directory check-timing check-timing-bad
+
+# The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd/timing
+check-timing: $(TIMING_OUT)
+	python3 scripts/compare_timing.py $(TIMING_OUT) $(SIGNOFF_TIMING)
+
+# A gap of 0.1 ns planted at the flow's worst setup endpoint must fail the comparison
+check-timing-bad: $(TIMING_OUT)
+	@awk -F'\t' -v OFS='\t' 'NR == FNR { if ($$1 == "slow" && $$2 == "setup" && (worst == "" || $$4 < worst)) { worst = $$4; line = FNR }; next } \
+		FNR == line { $$4 += 0.1 } { print }' $(TIMING_OUT) $(TIMING_OUT) > $(B)/reports/timing_bad.tsv
+	@if cmp -s $(TIMING_OUT) $(B)/reports/timing_bad.tsv; then echo "check-timing-bad: the case changed nothing"; exit 1; fi
+	@if python3 scripts/compare_timing.py $(B)/reports/timing_bad.tsv $(SIGNOFF_TIMING) > $(B)/reports/timing_bad.txt; then \
+		echo "check-timing-bad: FAILED, the planted gap passed"; exit 1; fi
+	@grep -q "^func   ss_100C_1v60  setup .* +0.1" $(B)/reports/timing_bad.txt || { cat $(B)/reports/timing_bad.txt; \
+		echo "check-timing-bad: FAILED, the comparison did not show the planted gap"; exit 1; }
+	@echo "check-timing-bad: the comparison found the planted gap"

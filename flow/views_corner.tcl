@@ -6,7 +6,7 @@ set build $::env(FLOW_BUILD)
 set handoff $::env(HANDOFF)
 set corner $::env(VIEW_CORNER)
 
-# Library and extraction rules of the corner
+# Library and parasitics of the corner
 switch $corner {
     slow { set cell_lib $::env(LIB_SLOW); set rules max }
     typical { set cell_lib $::env(LIB_TYPICAL); set rules nom }
@@ -16,8 +16,7 @@ read_liberty $cell_lib
 read_liberty $::env(SRAM_LIB)
 read_db $build/final.odb
 
-extract_parasitics -ext_model_file $::env(RCX_RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
-write_spef $handoff/cfpd_$corner.spef
+file copy -force $build/spef/final.$rules.spef $handoff/cfpd_$corner.spef
 read_spef $handoff/cfpd_$corner.spef
 
 # The view's constraints leave out the port drivers and the derates, which the level above sets for itself.
