@@ -128,8 +128,25 @@ $(B)/repaired.odb: $(B)/repaired.sum
 
 route: $(B)/repaired.odb
 
+# Antennas as sign-off counts them: OpenROAD's check on a routed stage lists each violated pin
+antenna_check = mkdir -p $(B)/reports $(B)/logs && ANTENNA_STAGE=$(1) openroad -threads $(THREADS) -no_splash -exit \
+	-log $(B)/logs/antenna_check_$(1).log flow/antenna_check.tcl > /dev/null || { tail -n 20 $(B)/logs/antenna_check_$(1).log; exit 1; }
+
+$(B)/reports/repaired.antenna.tsv: $(B)/repaired.odb flow/antenna_check.tcl
+	@$(call antenna_check,repaired)
+
+# Diodes at those pins, routed again; the stage fails if the check still finds one
+$(B)/antenna.sum: flow/antenna_repair.tcl $(LAYOUT_COMMON) $(B)/repaired.odb $(B)/reports/repaired.antenna.tsv FORCE
+	$(content_stamp)
+
+$(B)/antenna.odb: $(B)/antenna.sum flow/antenna_check.tcl
+	$(call layout,$(B)/logs/antenna.log,flow/antenna_repair.tcl)
+	@$(call antenna_check,antenna)
+	@if [ -s $(B)/reports/antenna.antenna.tsv ]; then cat $(B)/reports/antenna.antenna.tsv; \
+		echo "antenna: violations remain after the repair"; mv $@ $@.failed; exit 1; fi
+
 # Fillers and the final database
-$(B)/final.sum: flow/final.tcl $(LAYOUT_COMMON) $(B)/repaired.odb FORCE
+$(B)/final.sum: flow/final.tcl $(LAYOUT_COMMON) $(B)/antenna.odb FORCE
 	$(content_stamp)
 
 $(B)/final.odb: $(B)/final.sum

@@ -1,5 +1,5 @@
 # Fillers and the final database of cfpd, written before any extraction
-set previous repaired
+set previous antenna
 set ::clock_tree_built 1
 source flow/setup.tcl
 set_propagated_clock [all_clocks]
