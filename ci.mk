@@ -21,8 +21,10 @@ signoff-early: $(B)/placed.odb
 ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan check-scan-bad check-equiv
 
 # Whole sign-off: the layout to GDS and views, the sign-off command, then the project's own checks on the final layout
+# SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv, for a run whose layout is to be the reference.
+SIGNOFF_FLAGS ?=
 signoff: views picture
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/cfpd
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final
 	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(CHECKS_BUILD)/netlist/final.v
 	$(MAKE) --no-print-directory check-scan NETLIST_STAGE=final
