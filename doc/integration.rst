@@ -31,7 +31,9 @@ Views
        each written in a session of its own
    * - netlist
      - ``cfpd.v``
-     - final netlist with scan, clock tree, repair buffers and fill left out
+     - the routed netlist in full (scan flops and chains, clock trees and
+       gates, repair and hold buffers, antenna diodes, tie cells); only taps
+       and fillers are left out
    * - parasitics
      - ``cfpd_slow.spef``, ``cfpd_typical.spef``, ``cfpd_fast.spef``
      - extracted with the maximum, nominal and minimum RC rules
@@ -48,7 +50,7 @@ it are estimates.
 Placement and power
 -------------------
 
-The die is 3,329.5 by 2,230.4 um. Samples enter on the west edge, the
+The die is 3,329.48 by 2,230.4 um. Samples enter on the west edge, the
 coherence port leaves on the east edge level with the north SRAM row, and the
 ring, scan and reset pins are on the south edge under the macro-free east
 column. ``clk`` and ``ring_clk`` enter from the south edge between the middle
@@ -65,7 +67,23 @@ Clocks, resets and test
 -----------------------
 
 ``clk`` runs at 82 MHz and ``ring_clk`` at 10 MHz with no phase relation. The
-block's insertion delay on ``clk`` is about 3.3 ns at the slow corner, and the
+top must allow for the block's insertion delay, measured at the registers and
+SRAMs without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ss, min / mean / max (ns)
+     - ff, min / mean / max (ns)
+   * - ``clk``
+     - 2.838 / 3.063 / 3.178
+     - 1.069 / 1.153 / 1.197
+   * - ``ring_clk``
+     - 1.288 / 1.304 / 1.317
+     - 0.464 / 0.473 / 0.482
+
+With the 5% derates the ``clk`` latency spans 2.697 to 3.336 ns at ss. The
 port budgets (4.9 ns in and 4.3 ns out on ``smp_*`` and ``coh_*``, 40 ns on
 ``ring_*``) count from the mean arrival at the port registers. Both resets need
 four ``ring_clk`` cycles low with both clocks running.

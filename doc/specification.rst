@@ -81,9 +81,18 @@ counts follow it.
      - 12
      - 2
 
-Three lanes would take 1,083 cycles a pixel and miss the 820-cycle limit, so
-only 4 to 6 are built. The chosen value and the trial-synthesis cell counts
-behind it are recorded in the runs.
+Throughput is about 3,250 cycles a pixel divided by the lane count, so three
+lanes would take about 1,083 cycles and miss the 820-cycle limit. Only 4 to 6
+were synthesized, and four come nearest the planned size.
+
+The plan estimated 38,000 cells. The block as built is larger: the flow's
+netlist at ``LANES`` = 4 has 42,987 cells (42,977 standard cells and the ten
+SRAMs), 13% over. Most of the excess is the projector, at about 18,400 cells
+for its three units against 10,500 planned, because each unit's pipelined
+complex multiplier takes eight 22x8 half products (about 2,500 cells) and its
+48-to-1 coefficient select about 800. The correlation array with its window is
+about 2,600 cells over its estimate. Trial synthesis at five and six lanes gave
+52,551 and 55,800 cells, further from the estimate.
 
 Ensemble buffer
 ---------------
@@ -417,14 +426,203 @@ written only while the engine is idle, which makes every tile of a run use one
 configuration. Clearing ``enable`` stops intake at the next tile boundary, and
 the pixels already taken are delivered before ``idle`` rises.
 
+Clock trees
+~~~~~~~~~~~
+
+Both clocks enter on the south edge between the middle SRAMs of the south row,
+and each drives a tree of plain inverters and buffers (``inv_*`` and ``buf_*``,
+drives 2 to 16). ``clk`` reaches every register and SRAM of the main domain
+and 296 clock gates, each of which drives a subtree of its own. At ss the
+gates are clocked 0.6 to 1.1 ns before the mean arrival at the registers, and
+their subtrees make up the difference. ``ring_clk`` has one clock gate.
+
+The clkbuf and clkinv cells are left out because their stages are slower at
+the slow corner. When every cell of the built tree is replaced by the clock
+cell of nearest drive resistance at ss, on the same wires, the mean insertion
+delay of ``clk`` at ss grows from 3.063 to 3.548 ns, the largest from 3.178 to
+3.786 ns and the skew from 0.339 to 0.630 ns. On ``ring_clk`` the mean grows
+from 1.304 to 1.413 ns. A tree built from clock cells would be sized for them,
+so these figures give the cost of the cells and not that of a rebuilt tree.
+
+The figures below are those of the base layout of sign-off 5 in the runs
+table (commit ``241b936``), with parasitics extracted by the kit's
+maximum rules at ss (ss_100C_1v60) and its minimum rules at ff (ff_n40C_1v95).
+Arrival times are those of the rising clock edge at the clock pins, without the
+5% derates for on-chip variation. The timing checks add these on top, and the
+row "latency with derates" shows the range that they give. Insertion delay and
+skew count the registers and SRAMs, since the clock gates are early on
+purpose. Levels count the buffers, inverters and clock gates between the port
+and a register or SRAM. The port registers are those that the ``smp_*``,
+``coh_*`` and ``ring_*`` ports reach, or are driven by, through logic alone,
+including the registers whose reset ``ring_rst_n`` drives. The slew is the
+largest at any pin of the tree, on buffers, inverters, clock gates and clock
+pins. The clock report script of the flow (``flow/clock_report.tcl``) measures
+every figure from a saved layout and its parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 19 19 14 14
+
+   * - figure
+     - ``clk`` at ss
+     - ``clk`` at ff
+     - ``ring_clk`` at ss
+     - ``ring_clk`` at ff
+   * - sinks
+     - 12,851
+     - 12,851
+     - 93
+     - 93
+   * - registers, clock gates, SRAM clock pins
+     - 12,545, 296, 10
+     - 12,545, 296, 10
+     - 92, 1, 0
+     - 92, 1, 0
+   * - levels, fewest to most
+     - 11 to 14
+     - 11 to 14
+     - 5 to 6
+     - 5 to 6
+   * - buffers and inverters
+     - 1,430
+     - 1,430
+     - 17
+     - 17
+   * - insertion delay, min / mean / max (ns)
+     - 2.838 / 3.063 / 3.178
+     - 1.069 / 1.153 / 1.197
+     - 1.288 / 1.304 / 1.317
+     - 0.464 / 0.473 / 0.482
+   * - skew (ns)
+     - 0.339
+     - 0.128
+     - 0.030
+     - 0.019
+   * - arrival at the clock gates (ns)
+     - 1.915 to 2.470
+     - 0.740 to 0.931
+     - 0.588
+     - 0.213
+   * - port registers
+     - 87
+     - 87
+     - 51
+     - 51
+   * - skew at the port registers (ns)
+     - 0.279
+     - 0.103
+     - 0.006
+     - 0.005
+   * - largest distance of a port register from their mean (ns)
+     - 0.145
+     - 0.056
+     - 0.003
+     - 0.003
+   * - latency with derates, early min to late max (ns)
+     - 2.697 to 3.336
+     - 1.016 to 1.257
+     - 1.223 to 1.383
+     - 0.441 to 0.507
+   * - largest slew (ns)
+     - 0.386
+     - 0.168
+     - 0.272
+     - 0.130
+   * - duty cycle at the sinks (%)
+     - 49.17 to 52.42
+     - 49.63 to 50.64
+     - 49.88 to 49.97
+     - 49.97 to 50.01
+
+The trees are built from these cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - ``clk``
+     - ``ring_clk``
+   * - sky130_fd_sc_hd__inv_2
+     - 62
+     - 1
+   * - sky130_fd_sc_hd__inv_4
+     - 154
+     - 0
+   * - sky130_fd_sc_hd__inv_6
+     - 123
+     - 0
+   * - sky130_fd_sc_hd__inv_8
+     - 366
+     - 0
+   * - sky130_fd_sc_hd__inv_12
+     - 102
+     - 2
+   * - sky130_fd_sc_hd__inv_16
+     - 23
+     - 5
+   * - sky130_fd_sc_hd__buf_2
+     - 26
+     - 0
+   * - sky130_fd_sc_hd__buf_4
+     - 42
+     - 0
+   * - sky130_fd_sc_hd__buf_6
+     - 244
+     - 0
+   * - sky130_fd_sc_hd__buf_8
+     - 49
+     - 0
+   * - sky130_fd_sc_hd__buf_12
+     - 172
+     - 7
+   * - sky130_fd_sc_hd__buf_16
+     - 67
+     - 2
+   * - total
+     - 1,430
+     - 17
+
+The rise and fall delays of the tree differ, so the high phase at a sink is
+not exactly half the period. At ss the high phase of ``clk`` lies between 5.996
+and 6.392 ns, and the narrowest low phase is 5.803 ns, at a coefficient
+register behind its word's clock gate. The largest minimum pulse width that
+the Liberty data give for a ``clk`` sink is 0.978 ns, at the SRAM clock pins.
+It comes from the SRAM's typical-only Liberty, so it is an estimate. The
+flip-flops and clock gates need less. With the derates, the timer's worst
+pulse-width slack at ss is 5.042 ns on ``clk`` (low phase at an SRAM) and
+49.440 ns on ``ring_clk`` (low phase, against 0.586 ns). Every register, SRAM
+and clock-gate clock pin is checked. The clock gates are checked on their low
+phase only, because their Liberty data give no limit for the high phase.
+
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle sized for 48% utilization, counting standard
-cells (with their scan twins), taps and macros over the core. With the
-synthesized netlist of 42,987 cells this gives a core of 3,309.2 by 2,208.6 um
-inside a 10 um margin, so the die is 3,329.5 by 2,230.4 um. The ten macros
-(683.1 by 416.54 um each, 2.85 mm2 in all) take 39% of the core.
+The outline is a 3:2 rectangle sized at RTL freeze for 48% utilization,
+counting standard cells (with their scan twins), taps and macros over the core.
+Its figures are fixed in the flow's settings, together with the ten SRAM
+corners and the pin rows, so a later netlist change moves no macro or pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - die
+     - 3,329.48 by 2,230.4 um (7.426 mm2, aspect 1.493)
+   * - core
+     - (10.12, 10.88) to (3,319.36, 2,219.52) um, 3,309.24 by 2,208.64 um
+   * - standard cells with scan twins
+     - 585,241 um2
+   * - ten SRAMs (683.1 by 416.54 um each)
+     - 2,845,385 um2, 39% of the core
+   * - taps (0.46 um every 14 um of each row, both sides)
+     - 1.6% of the rows outside the SRAMs
+
+The core area follows from (cells + SRAMs x (1 - tap share)) / (0.48 - tap
+share), which is 7.31 mm2, and a 3:2 rectangle of that area on the site and row
+grid is 3,309.24 by 2,208.64 um. A 10 um margin gives the die. With the fixed
+core the floorplan step reports a starting utilization of 47.9%, and the
+floorplan check reports the utilization of each saved step (48.9% placed).
 
 .. code-block:: text
 
@@ -460,7 +658,8 @@ Samples enter on the west edge, level with the band's middle, on met3. The
 coherence port leaves on the east edge level with the north row, on met3. The
 ring, scan and reset pins sit on the south edge under the east column, and the
 two clocks enter from the south edge in the gap between the middle SRAMs of the
-south row, on met2. Pins stand 2.72 um apart.
+south row, on met2. The west and east pins stand 2.72 um apart, the south pins
+14.26 um and the two clocks 20.24 um, every pin on a routing track.
 
 Signals route on met1 to met4. The grid has met1 rails, met4 stripes 1.6 um wide
 every 54.28 um and met5 straps 3.2 um wide every 54.4 um that run the full
@@ -476,10 +675,10 @@ RTL freeze
 The RTL is frozen at commit ``cdbcc95``, after the first full pass to GDS and
 sign-off showed no change that the RTL must make. At freeze the synthesized
 netlist has 42,987 cells (12,637 registers) and 3,351,563 um2 of cell area, of
-which 506,178 um2 are standard cells and 2,845,385 um2 the ten SRAMs. Scan
-twins and taps included, 48% utilization gives a core of 7.31 mm2, which as a
-3:2 rectangle on the row grid is 3,309.2 by 2,208.6 um. Any later RTL change
-needs a reason from a report, a review or a failing test, named in its commit.
+which 506,178 um2 are standard cells and 2,845,385 um2 the ten SRAMs. The
+outline of the floorplan section was derived from this netlist and is fixed
+from then on. Any later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Unit interfaces
 ---------------
