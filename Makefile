@@ -253,4 +253,4 @@ layout-script:
 
 include ci.mk
 include tools/checks.mk
-
+include eco.mk

@@ -20,15 +20,25 @@ signoff-early: $(B)/placed.odb
 
 ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan check-scan-bad check-equiv
 
-# Whole sign-off: the layout to GDS and views, the sign-off command, then the project's own checks on the final layout
-# SIGNOFF_FLAGS = --record writes the run's figures to runs/signoff.csv, for a run whose layout is to be the reference.
+# Whole sign-off of both revisions: each built to GDS and views, the sign-off command on each, then the project's own
+# checks on each final layout. Every step runs, and the target fails at the end if any of them failed.
+# SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, for runs whose layouts are to be the reference.
 SIGNOFF_FLAGS ?=
-signoff: views picture
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=final
-	$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(CHECKS_BUILD)/netlist/final.v
-	$(MAKE) --no-print-directory check-scan NETLIST_STAGE=final
-	$(MAKE) --no-print-directory check-timing check-timing-bad
+own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
+signoff: views picture eco-views eco-picture
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd || { echo "FAILED: sign-off of cfpd"; failed=1; }; \
+	$(call own_check,check-floorplan CHECK_STAGE=final); \
+	$(call own_check,check-xprop XPROP_NETLIST=$(CHECKS_BUILD)/netlist/final.v); \
+	$(call own_check,check-scan NETLIST_STAGE=final); \
+	$(call own_check,check-timing check-timing-bad); \
+	signoff run signoff/cfpd_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco || { echo "FAILED: sign-off of cfpd_eco"; failed=1; }; \
+	$(call own_check,eco-check eco-check-bad eco-count); \
+	$(call own_check,eco-equiv eco-equiv-base-bad); \
+	$(call own_check,check-xprop XPROP_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \
+	$(call own_check,check-scan SCAN_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \
+	if [ $$failed = 0 ]; then echo "make signoff: both revisions and every own check passed"; \
+	else echo "make signoff: FAILED"; exit 1; fi
 
 # The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
 SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd/timing

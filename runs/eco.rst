@@ -1,0 +1,157 @@
+Revision by ECO: coherence port on the north edge
+=================================================
+
+The revision moves the 34 coherence pins (``coh_valid``, ``coh_ready``,
+``coh_value[15:0]``, ``coh_pixel[15:0]``) from the east edge, where they stood
+on met3 between y = 1941.6 and 2031.7 um, to the north edge above the
+macro-free east column, and times the block at the narrowed budgets (6.1 ns in
+on ``smp_*``, 5.5 ns out on the coherence outputs, 4.9 ns on ``coh_ready``).
+``make eco-final`` ran the edit on the routed base of commit ``e70dc52``. Every other pin,
+every register and the clock trees stay as they were.
+
+The pins stand on met2, six tracks (2.76 um) apart, from x = 3206.89 um
+(``coh_valid``) to 3297.97 um (``coh_pixel[15]``). The handshake is at the west
+end and each field follows from bit 0 up, which is the order in which the old
+port buffers stand from south to north at the east edge, so the new wires turn
+the corner side by side. met2 was taken because no supply runs on it there,
+while the met4 stripes cross the column every 27 um.
+
+Cause and fix
+-------------
+
+Each port got a new buf_2 in the top row under its pin, and the old port
+buffers stayed where they were. The old output buffers (buf_1) then drove up to
+390 um of new wire. Slew and capacitance repair ran on the changed nets alone,
+with every other net and cell set dont_touch for the call, and at global route
+it found 16 drivers over the slew limit less its 20% margin. It put one buf_2
+beside each of them::
+
+    [INFO RSZ-0034] Found 16 slew violations.
+    [INFO RSZ-0036] Found 1 capacitance violations.
+    [INFO RSZ-0038] Inserted 16 buffers in 16 nets.
+
+Detailed routing loaded the untouched wires and ended with no violation. It
+bridged 15 antenna violations on its own (GRT-0302), and OpenROAD's antenna
+check, which the antenna step runs as the base's does, then listed no pin, so
+no diode was added.
+
+Change count
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - what
+   * - added
+     - 50
+     - 34 port buffers at the new pins, 16 slew buffers beside old port
+       buffers, all buf_2
+   * - moved
+     - 0
+     -
+   * - resized
+     - 0
+     -
+   * - removed
+     - 0
+     -
+
+``make eco-count`` and the sign-off ``frozen`` check agree (cells_added 50,
+cells_moved, cells_resized and cells_removed 0, nets_rerouted 93). Fillers are
+counted apart: 474,304 of the 474,337 stand where they stood in the base.
+``frozen`` passed ports, logic, clock_tree, outline and placement with no
+exception listed, so the configuration needs no ``except`` entry.
+
+Timing of the moved interface
+-----------------------------
+
+Both layouts are timed at the revision's budgets. The flow's figures come from
+``make eco-timing`` on the parasitics of the flow's extraction, and the
+sign-off figures from ``signoff run --only timing`` (the base with the
+revision's constraints in a scratch configuration). Slack in ns, setup at ss
+and hold at ff, functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - flow, base
+     - flow, revision
+     - sign-off, base
+     - sign-off, revision
+   * - coherence outputs at 5.5 ns, setup
+     - +3.369
+     - +2.691
+     - +3.512
+     - +2.834
+   * - coherence outputs, hold
+     - +0.403
+     - +0.568
+     - +0.479
+     - +0.643
+   * - samples in at 6.1 ns, setup
+     - +2.631
+     - +2.631
+     - +2.668
+     - +2.668
+   * - samples in, hold
+     - +0.108
+     - +0.108
+     - +0.098
+     - +0.098
+   * - ``coh_ready`` at 4.9 ns, setup
+     - +2.633
+     - +2.062
+     - +2.671
+     - +2.100
+   * - ``coh_ready``, hold
+     - +0.287
+     - +0.428
+     - +0.277
+     - +0.417
+   * - whole block, setup / hold
+     - +1.000 / +0.097
+     - +1.000 / +0.097
+     - +1.000 / +0.097
+     - +1.000 / +0.097
+
+The worst coherence output is ``coh_value[12]`` in both layouts. Its path now
+passes the old port buffer, a slew buffer and the new port buffer, which costs
+0.68 ns. The sign-off timing run of the revision passed all eight checks
+(parasitics, electrical, corners, slack, constrained, clocks, exceptions,
+sdc), and its resolved constraints hold one delay each way on every port::
+
+    set_input_delay 6.100000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [...] [get_ports {smp_valid}]
+    set_output_delay 5.500000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [...] [get_ports {coh_valid}]
+    set_input_delay 4.900000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [...] [get_ports {coh_ready}]
+
+Checks
+------
+
+The pin check (``make eco-check``) holds the 34 coherence pins to the order
+and places of the settings and the other 80 pins to the base, and it found
+all four faults planted by ``tests/cases/eco_pin_faults.tcl``
+(``make eco-check-bad``). The equivalence checker proved the revision's final netlist equal to
+the base's final netlist register by register from any common state, scan
+included, and equal to the RTL by the base's proof in functional mode. A NAND
+gate turned into a NOR gate was found as a difference. The sign-off routing
+check passed (0 router violations, 3.13 m of wire), and so did antenna,
+placement, macros and grid.
+
+.. image:: eco_corner.png
+   :width: 300
+
+The picture shows the north-east corner of the revision from x = 3120 um and
+y = 1900 um, with the added cells in orange: the port buffers in the top row
+under the pins and the slew buffers beside the old port buffers at the east
+edge.
+
+Open
+----
+
+DRC, LVS, power and IR drop, the bench, the equivalence and crossing checks of
+the sign-off command and the goals were not run on the revision, and it has
+not had a whole sign-off run. The change count of the goal rests on the
+``frozen`` figures above.
