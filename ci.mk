@@ -33,7 +33,7 @@ signoff: views picture eco-views eco-picture
 	$(call own_check,check-scan NETLIST_STAGE=final); \
 	$(call own_check,check-timing check-timing-bad); \
 	signoff run signoff/cfpd_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco || { echo "FAILED: sign-off of cfpd_eco"; failed=1; }; \
-	$(call own_check,eco-check eco-check-bad eco-count); \
+	$(call own_check,eco-check eco-check-bad eco-count eco-check-timing); \
 	$(call own_check,eco-equiv eco-equiv-base-bad); \
 	$(call own_check,check-xprop XPROP_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \
 	$(call own_check,check-scan SCAN_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \

@@ -6,7 +6,7 @@ ECO_SDC_SHIFT = eco/cfpd_eco_shift.sdc
 ECO_HANDOFF = $(ECO)/final
 ECO_COMMON = eco/settings.tcl eco/lib.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(SDC_SHIFT) $(LAYOUT_COMMON)
 
-.PHONY: eco-final eco-views eco-timing eco-check eco-check-bad eco-count eco-picture
+.PHONY: eco-final eco-views eco-check-timing eco-timing eco-check eco-check-bad eco-count eco-picture
 
 # A step of the revision runs a script in the revision's folder with its constraints.
 # Arguments: log name, script, further variables of the environment
@@ -80,7 +80,15 @@ $(ECO_HANDOFF)/$(TOP)_%.lib: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/vi
 $(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final.odb flow/views.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(ECO_HANDOFF)/$(TOP)_slow.lib
 	@$(call eco_step,views,flow/views.tcl,HANDOFF=$(ECO_HANDOFF))
 
-eco-views: $(ECO_HANDOFF)/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/$(TOP)_$(corner).lib)
+# Timing of the revision's final layout, as the base's: reports and the slack at every endpoint
+$(ECO)/reports/final.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/timing.tcl $(ECO_COMMON)
+	@$(call eco_step,timing_final,flow/timing.tcl,TIMING_STAGE=final TIMING_OUT=$@)
+
+# The flow's timer against the revision's sign-off run
+eco-check-timing: $(ECO)/reports/final.endpoints.tsv
+	python3 scripts/compare_timing.py $< $(SIGNOFF_OUT)/cfpd_eco/timing
+
+eco-views: $(ECO)/reports/final.endpoints.tsv $(ECO_HANDOFF)/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/$(TOP)_$(corner).lib)
 
 # Tables of the base's pins and cells, for the pin check and the change count
 $(ECO)/reports/base.pins.tsv $(ECO)/reports/base.cells.tsv &: $(ECO)/base.odb eco/dump.tcl

@@ -1,0 +1,79 @@
+Revision with the coherence port on the north edge
+==================================================
+
+The top level moves the scan converter, which takes the coherence bus, to the
+block's north side and tightens the budgets of both streaming ports. The
+revision ``cfpd_eco`` serves that floorplan. It has the same RTL, the same
+clock trees and the same placement as the base ``cfpd``, and differs only in
+where the 34 coherence pins stand and in the buffers that drive them. Both
+revisions are delivered, because the top's floorplan still waits for its
+neighbour's approval.
+
+What moved
+----------
+
+``coh_valid``, ``coh_ready``, ``coh_value[15:0]`` and ``coh_pixel[15:0]`` move
+from the east edge (met3, y from 1,941.74 to 2,031.5 um) to the north edge, in
+the free corner above the macro-free east column, on met2 from x = 3,206.89 to
+3,297.97 um. The order, west to east, is the handshake and then each field from
+bit 0 up (the integration notes give every pin). Every other pin keeps its
+shape and place.
+
+The registers behind the port do not move. Each coherence port gets a new
+buf_2 in the top row under its pin, driven by the base's port buffer at the
+east edge, and 16 of those old buffers, which now see up to 390 um of wire,
+get a buf_2 beside them to keep their slew in the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - added: port buffers at the new pins
+     - 34
+   * - added: slew buffers beside old port buffers
+     - 16
+   * - moved, resized or removed
+     - 0
+   * - clock tree cells added, moved or resized
+     - 0
+
+The requirement allows 300 changed cells, counted over added, moved, resized
+and removed cells together, and the revision uses 50.
+
+Budgets
+-------
+
+The revision counts its budgets as the base does, from the mean clock arrival
+at the port registers, in both modes. ``smp_*`` inputs get 6.1 ns where the
+base has 4.9 ns, and the coherence outputs 5.5 ns where the base has 4.3 ns.
+``coh_ready`` keeps 4.9 ns, because the top gives it no new figure, and every
+other port, the uncertainty, the derates and the corners stay as in the base.
+The revision's constraints (``eco/cfpd_eco_func.sdc`` and
+``eco/cfpd_eco_shift.sdc``) read the base's and set those delays again.
+
+At ss the coherence outputs keep 2.83 ns of slack at 5.5 ns, the sample inputs
+2.67 ns at 6.1 ns and ``coh_ready`` 2.10 ns, by the sign-off timing of the
+revision in ``runs/eco.rst``.
+
+How it is made
+--------------
+
+The revision is a script on the base's routed database, in saved stages under
+``build/eco``:
+
+#. ``eco/pins.tcl`` places the pins of the settings, adds a port buffer at
+   each, repairs slew and capacitance on the changed nets alone with every
+   other net and cell held, and routes the changed nets globally with their
+   old wires removed.
+#. ``eco/route.tcl`` routes them in detail, with every other wire kept.
+#. ``eco/antenna.tcl`` checks antennas as sign-off counts them and puts a
+   diode beside each listed pin, as the base's antenna stage does.
+#. ``eco/final.tcl`` puts the fillers back.
+
+New cells are legalized with every base cell locked, so nothing of the base
+moves. ``make eco-views`` builds the base if needed, runs these stages and
+writes the revision's views. ``make eco-count`` prints the change count by
+kind, ``make eco-check`` holds the pins to the settings and the base, and
+``make eco-equiv`` proves the revision's netlist equal to the base's and to
+the RTL. ``make signoff`` builds and signs off both revisions.
