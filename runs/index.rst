@@ -78,3 +78,23 @@ use ideal clocks.
      - 0
      - 49.5%, 59,455 cells
      - signoff.rst
+   * - timer comparison
+     - ``3a14cd0``
+     - flow timing against sign-off 3, three flow settings
+     - -2.853 gap as built, -0.126 plain
+     - 0
+     - +0.026 gap (ff)
+     - 0
+     - 0
+     - 49.5%, 59,465 cells
+     - timing.rst
+   * - rebuilt base, timing group
+     - ``3d39551``
+     - final layout, sign-off timing group only
+     - +1.000
+     - 0
+     - +0.097
+     - 0
+     - not run
+     - 48.9%, 53,714 cells
+     - timing.rst
