@@ -98,3 +98,23 @@ use ideal clocks.
      - not run
      - 48.9%, 53,714 cells
      - timing.rst
+   * - sign-off 4, clean
+     - ``015fa0a``
+     - make signoff, FAIL (antenna, record)
+     - +1.000
+     - 0
+     - +0.097
+     - 0
+     - 0; 1 antenna net
+     - 48.9%, 53,705 cells
+     - signoff.rst
+   * - sign-off 5, clean
+     - ``241b936``
+     - make signoff, PASS, own checks pass
+     - +1.000
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 48.9%, 53,705 cells
+     - signoff.rst
