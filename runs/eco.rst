@@ -117,6 +117,16 @@ and hold at ff, functional mode.
      - +1.000 / +0.097
      - +1.000 / +0.097
 
+The flow reads the coherence outputs 0.14 ns worse than sign-off in both
+layouts, and the sample inputs and ``coh_ready`` 0.04 ns worse. The port
+delays count from a register clock pin near the mean arrival, and the two
+timers time that pin's clock path differently: for ``coh_value[12]`` the
+flow's timer takes its reference register with the early derate and credits
+reconvergence (2.944 + 0.131 ns), while sign-off's takes its own reference
+register with the late derate and no credit (3.216 ns). The flow is thus on
+the safe side at the ports, and the worst endpoints of the whole block still
+agree within 33 ps (``make eco-check-timing``).
+
 The worst coherence output is ``coh_value[12]`` in both layouts. Its path now
 passes the old port buffer, a slew buffer and the new port buffer, which costs
 0.68 ns. The sign-off timing run of the revision passed all eight checks

@@ -135,3 +135,10 @@ where it had 2.0 ns, because repair no longer works towards a 15% harsher
 reading. The worst setup endpoints are now projector accumulators, and the
 ``coh_ready`` paths that were worst before have 2.63 ns, the sample inputs
 3.83 ns and the coherence outputs 4.57 ns.
+
+Port paths read the reference register's clock path differently in the two
+timers (early derate with reconvergence credit in the flow's, late derate in
+sign-off's), so the flow reads output ports about 0.14 ns worse and input
+ports about 0.04 ns worse than sign-off. None of them is among the worst
+endpoints, and the difference is on the safe side; ``runs/eco.rst`` gives the
+figures.
