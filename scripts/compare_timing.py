@@ -2,6 +2,7 @@
 """Compare the flow's endpoint slacks with those of the sign-off run on the same layout."""
 import argparse
 import csv
+import os
 import sys
 
 # Sign-off's folders by mode and corner, and the flow's scene that stands for each
@@ -23,6 +24,8 @@ def worst(table, pin, slack):
 
 def read_signoff(path):
     late, early = {}, {}
+    if not os.path.exists(path):
+        sys.exit(f"no sign-off timing at {path}: the sign-off run did not time this mode and corner")
     with open(path) as tsv:
         for row in csv.reader(tsv, delimiter="\t"):
             if not row or row[0] != "slack":
