@@ -254,3 +254,4 @@ layout-script:
 include ci.mk
 include tools/checks.mk
 include eco.mk
+include mutants.mk

@@ -413,7 +413,9 @@ assertion, two-stage release). The ring domain is reset by ``ring_rst_n``
 directly, because the ring has no ready signal and a frame that starts on the
 first ``ring_clk`` edge after the release must be taken whole. Its release is
 timed against ``ring_clk`` with the ring port budget. In scan mode
-``reset_sync`` passes ``rst_n`` straight through. The minimum reset lengths
+``reset_sync`` passes ``rst_n`` straight through. The main domain therefore
+leaves reset at the second ``clk`` edge after ``rst_n`` rises in functional use,
+and as ``rst_n`` rises in scan mode, two edges earlier. The minimum reset lengths
 (four ``ring_clk`` cycles each) cover the two-stage synchronizers on both
 clocks with a cycle to spare.
 
@@ -748,26 +750,59 @@ checks every output against them, in order, and its own scoreboard checks the
 handshake rules, the register behaviour and the resets of "Interface of the
 coherence engine".
 
-Four of the thirty mutants drawn over all modules survive the testbench, and
-each was traced by hand:
+Four of the thirty mutants drawn over all modules survived the testbench. One
+of them is now caught by a check of the ``resets`` run, and the other three are
+proved equivalent to the RTL at the ports of the module that holds them.
+``make prove-mutants`` runs the proofs, and ``make prove-mutants-bad`` shows
+each of them refusing a planted change that a port can see.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 22 50
 
    * - mutant
-     - why no port shows it
+     - result
+     - reason
    * - ingest: the tile-number gate of half 0 also loads on tile starts into
        half 1
-     - the projector takes a half's tile number in the cycle after it releases
-       the other half, before the next tile can start there
+     - equivalent, proof ``ingest_tile_gate`` (k-induction on smtbmc with z3,
+       depth 6, 3 s)
+     - A tile can start in half 1 only while half 1 is free, and by then the
+       projector has taken the number of half 0. If it was idle when half 0
+       filled, it takes the number in the next cycle, the first one in which
+       a tile start can follow. If it was busy with half 1, it takes the
+       number one cycle after releasing half 1, a cycle before ingest can take
+       a beat for it. The proof compares ``cfpd`` with every unit but ingest
+       and the projector's control cut out, and checks the order of the
+       halves along with it.
    * - normalizer: bit 4 of the product exponent inverted
-     - the exponent passes that register twice, after each multiplication, so
-       the two inversions cancel modulo 32
+     - equivalent, proof ``normalizer_exponent`` (k-induction on smtbmc with
+       z3, depth 20, 80 to 100 s)
+     - The exponent passes that register twice, once after each
+       multiplication, so the two inversions cancel modulo 32, and the
+       exponent is read nowhere else. The proof holds ``scan_en`` low as in
+       functional use. With it high the lag totals would also load the unused
+       products and show the mutant.
    * - reset synchronizer: the scan bypass select inverted
-     - in functional mode the main domain then leaves reset two ``clk`` cycles
-       earlier, which no port can see because ``enable`` is still clear
-   * - ring: ``state == WAIT`` seen also in the transmit state when an answer
+     - caught by ``test=resets``
+     - The run stops ``clk`` before ``rst_n`` rises and counts the ``clk``
+       edges that a register read then needs, in functional use and in scan
+       mode (9 and 7). It demands two fewer in scan mode, and the mutant gives
+       7 and 9.
+   * - ring: ``state == WAIT`` also true in the send state when an answer
        toggles
-     - the answer toggle only moves there after a main reset, whose
-       synchronous clear reaches the seen flag first
+     - equivalent under the reset rules of the interface, proof
+       ``ring_answer_seen`` (abc pdr, 8 to 12 minutes)
+     - The answer toggle moves in the send state only after a main reset,
+       whose synchronous clear reaches the seen flag one ``ring_clk`` edge
+       first. The proof compares ``cfpd_ring`` with the main side of the
+       handshake (``reset_sync``, ``cfpd_registers``) around it, each reset
+       low for four ``ring_clk`` edges and two ``clk`` edges to each
+       ``ring_clk`` edge. A main reset too short for the ring to see would let
+       the toggle move unseen.
+
+Every proof starts both copies from all zeros and then takes any inputs, so
+resets may come at any time, within the rules above for the ring. The units that a proof cuts out give both copies
+the same free outputs and have their inputs compared, and every signal of the
+same name must agree in the two copies except those that the mutant itself
+changes. A proof that ends without a verdict within 20 minutes fails.

@@ -17,9 +17,22 @@ module cfpd_tb;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
+  // clk_edges_left counts the rising edges still to give, and -1 lets clk run
+  int clk_edges_left = -1;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (clk) begin
+        clk = 1'b0;
+      end else if (clk_edges_left != 0) begin
+        clk = 1'b1;
+        if (clk_edges_left > 0) begin
+          clk_edges_left--;
+        end
+      end
+    end
   end
 
   initial begin
@@ -38,6 +51,7 @@ module cfpd_tb;
   logic        smp_tile_start = 1'b0;
   logic        coh_ready = 1'b0;
   logic        ring_in = 1'b0;
+  logic        scan_mode = 1'b0;
   wire         smp_ready;
   wire         coh_valid;
   wire  [15:0] coh_value;
@@ -72,7 +86,7 @@ module cfpd_tb;
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .scan_en         (1'b0),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_in         (9'd0),
     .scan_out        (scan_out)
   );
@@ -310,23 +324,27 @@ module cfpd_tb;
 
   event ring_last_bit;
   bit   ring_listening = 1'b0;
+  bit   ring_responding = 1'b0;
   bit   ring_busy = 1'b0;
   real  response_delay_ns = 0.0;
 
   task automatic ring_send(input logic write, input logic [7:0] address, input logic [31:0] data,
-                           output ring_answer_t answer, input bit start_now = 1'b0);
+                           output ring_answer_t answer, input bit start_now = 1'b0,
+                           input int window = RESPONSE_WINDOW);
     ring_busy = 1'b1;
-    ring_transfer(write, address, data, answer, start_now);
+    ring_transfer(write, address, data, answer, start_now, window);
     ring_busy = 1'b0;
   endtask
 
   task automatic ring_transfer(input logic write, input logic [7:0] address, input logic [31:0] data,
-                           output ring_answer_t answer, input bit start_now = 1'b0);
+                           output ring_answer_t answer, input bit start_now = 1'b0,
+                           input int window = RESPONSE_WINDOW);
     logic [41:0] frame;
     logic [33:0] response;
     bit          started;
     real         last_bit_at;
 
+    ring_responding = 1'b0;
     answer.answered = 1'b0;
     answer.code = 2'bxx;
     answer.data = 'x;
@@ -352,7 +370,7 @@ module cfpd_tb;
     ring_in = 1'b0;
 
     started = 1'b0;
-    for (int wait_cycle = 0; wait_cycle <= RESPONSE_WINDOW && !started; wait_cycle++) begin
+    for (int wait_cycle = 0; wait_cycle <= window && !started; wait_cycle++) begin
       @(negedge ring_clk);
       if (!ring_rst_n) begin
         ring_listening = 1'b0;
@@ -365,6 +383,7 @@ module cfpd_tb;
       return;
     end
     response_delay_ns = $realtime - last_bit_at;
+    ring_responding = 1'b1;
 
     for (int index = 33; index >= 0; index--) begin
       @(negedge ring_clk);
@@ -1083,6 +1102,57 @@ module cfpd_tb;
     wait_outputs();
   endtask
 
+  // Reset release in both modes
+  // clk stops low before rst_n rises, and once a read waits in the ring it gives one edge at a
+  // time until the response starts. The main domain leaves reset at the second clk edge after
+  // the release in functional use and at the release itself in scan mode, so in scan mode the
+  // read takes exactly two edges fewer.
+  localparam int PAUSED_WINDOW = 200;
+  localparam int EDGE_LIMIT = 16;
+
+  task automatic count_release_edges(input bit test_mode, output int edges);
+    ring_answer_t answer;
+
+    scan_mode = test_mode;
+    assert_main_reset();
+    #(RESET_MIN_NS);
+    @(negedge clk);
+    clk_edges_left = 0;
+    release_main_reset();
+    shadow_reset();
+    edges = 0;
+    fork
+      ring_send(1'b0, COMPONENTS, 32'h0, answer, 1'b0, PAUSED_WINDOW);
+      begin
+        @(ring_last_bit);
+        repeat (4) @(posedge ring_clk);
+        while (!ring_responding && edges < EDGE_LIMIT) begin
+          clk_edges_left = 1;
+          edges++;
+          repeat (6) @(posedge ring_clk);
+        end
+        clk_edges_left = -1;
+      end
+    join
+    if (!answer_is(answer, CODE_DONE, 32'h1)) begin
+      fail($sformatf("read of COMPONENTS after a release with scan_mode %0d: %s", test_mode, answer_text(answer)));
+    end
+  endtask
+
+  task automatic test_release_edges();
+    int functional_edges;
+    int scan_edges;
+
+    count_release_edges(1'b0, functional_edges);
+    count_release_edges(1'b1, scan_edges);
+    scan_mode = 1'b0;
+    $display("read answered after %0d clk edges in functional use, %0d in scan mode", functional_edges, scan_edges);
+    if (scan_edges + 2 != functional_edges) begin
+      fail($sformatf("release in scan mode took %0d clk edges against %0d in functional use, expected two fewer",
+                     scan_edges, functional_edges));
+    end
+  endtask
+
   // Both resets at their minimum length, alone and together
   task automatic test_resets();
     bench_case source = load_case("passthrough");
@@ -1134,6 +1204,7 @@ module cfpd_tb;
     gap_percent = 0;
     ready_percent = 100;
 
+    test_release_edges();
     sweep_both_resets();
     set_enable(1'b1);
     check_first_tile(source);

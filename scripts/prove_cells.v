@@ -1,0 +1,26 @@
+// Cell models for the mutant proofs
+module sky130_fd_sc_hd__sdlclkp_2 (input CLK, input GATE, input SCE, output GCLK);
+  reg open_gate = 1'b0;
+  always @* if (!CLK) open_gate = GATE | SCE;
+  assign GCLK = CLK & open_gate;
+endmodule
+
+module sky130_fd_sc_hd__mux2_2 (input A0, input A1, input S, output X);
+  assign X = S ? A1 : A0;
+endmodule
+
+(* blackbox *)
+module sky130_sram_2kbyte_1rw1r_32x512_8 (
+  input         clk0,
+  input         csb0,
+  input         web0,
+  input  [3:0]  wmask0,
+  input  [8:0]  addr0,
+  input  [31:0] din0,
+  output [31:0] dout0,
+  input         clk1,
+  input         csb1,
+  input  [8:0]  addr1,
+  output [31:0] dout1
+);
+endmodule
