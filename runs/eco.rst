@@ -158,10 +158,20 @@ y = 1900 um, with the added cells in orange: the port buffers in the top row
 under the pins and the slew buffers beside the old port buffers at the east
 edge.
 
-Open
-----
+Whole sign-off runs
+-------------------
 
-DRC, LVS, power and IR drop, the bench, the equivalence and crossing checks of
-the sign-off command and the goals were not run on the revision, and it has
-not had a whole sign-off run. The change count of the goal rests on the
-``frozen`` figures above.
+The first whole run of ``signoff run signoff/cfpd_eco.toml``, on the revision
+built from the base of ``d5a8ba8`` (the same layouts as the clean build of
+``cd6c61a``), passed 30 checks and failed only ``record``, because no figures
+of ``cfpd_eco`` had been recorded yet. It passed DRC and LVS, the power and IR
+checks (108.1 mW, 0.344% drop fed at the strap ends), the bench, coverage and
+mutants, equiv and rtl, crossings, and the frozen check::
+
+    PASS  frozen       5 of 5 items passed
+    PASS  goals        7 of 7 items passed
+    figures: ... eco_changed_cells=50
+
+A release run compares its figures with the record and refuses to write
+them, so a run with ``--record`` of its own wrote the revision's figures to
+``runs/signoff.csv`` before the release run.

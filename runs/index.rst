@@ -118,3 +118,13 @@ use ideal clocks.
      - 0
      - 48.9%, 53,705 cells
      - signoff.rst
+   * - mutant proofs
+     - ``cee78e1``
+     - bench and mutants; three sequential proofs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 27 of 30 caught, 3 proved equivalent
+     - mutants.rst
