@@ -17,3 +17,22 @@ cfpd,setup_slack_ns,0.999938
 cfpd,synth_cells,42977
 cfpd,timed_endpoints,56779
 cfpd,wire_length_um,3.11514e+06
+cfpd_eco,bench_cycles_per_pixel,811.9
+cfpd_eco,bench_cycles_per_pixel_k1,811.6
+cfpd_eco,bench_cycles_per_pixel_k3,1050.3
+cfpd_eco,cell_area_um2,654748
+cfpd_eco,core_area_um2,7.30892e+06
+cfpd_eco,core_aspect,1.49832
+cfpd_eco,die_area_um2,7.42607e+06
+cfpd_eco,die_aspect,1.49277
+cfpd_eco,eco_changed_cells,50
+cfpd_eco,excepted_endpoints,5198
+cfpd_eco,exceptions,20
+cfpd_eco,hold_slack_ns,0.097175
+cfpd_eco,max_delays_ns,186.385
+cfpd_eco,period_ns,12.195
+cfpd_eco,power_mw,108.131
+cfpd_eco,setup_slack_ns,0.999938
+cfpd_eco,synth_cells,42977
+cfpd_eco,timed_endpoints,56779
+cfpd_eco,wire_length_um,3.12553e+06
