@@ -7,8 +7,8 @@ the faults that they could show. A second round of cases (R1 to R4) came later
 from a reading of the plan and the requirements. Every finding below changed
 the specification or was answered there. The last two columns name the bench run
 (``test=NAME`` in ``design.json``), assertion or flow run that covers it, and
-its result in the bench and the passing sign-off run (sign-off 3 in the runs
-table).
+its result in the bench and the passing sign-off runs (sign-off 5 of the base
+and the release run of both revisions in the runs table).
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,8 @@ table).
        period.
      - the revision's sign-off run, the ``constrained`` and ``crossings``
        checks
-     - constrained and crossings passed in the passing sign-off run; the revision is not run yet
+     - constrained and crossings passed in the sign-off runs of both
+       revisions
    * - DR12
      - The unused port's ``clk1`` and ``addr1[1:0]`` pins lie on the macro's
        far long edge, which meets the core boundary when a row is flush with
