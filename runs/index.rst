@@ -128,3 +128,13 @@ use ideal clocks.
      - not run
      - 27 of 30 caught, 3 proved equivalent
      - mutants.rst
+   * - release run, both revisions
+     - ``bd8ea2b``
+     - make signoff with release bars, PASS for cfpd and cfpd_eco, own checks pass
+     - +1.000
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 48.9%; revision 50 cells added
+     - release.rst
