@@ -175,3 +175,9 @@ mutants, equiv and rtl, crossings, and the frozen check::
 A release run compares its figures with the record and refuses to write
 them, so a run with ``--record`` of its own wrote the revision's figures to
 ``runs/signoff.csv`` before the release run.
+The recording run gave SIGNOFF PASS with 30 checks, and the release run of
+``bd8ea2b`` (``runs/release.rst``) then passed the revision's whole sign-off
+under the release bars with 31 checks, together with the pin check, the
+change count, both equivalence proofs, the four-state reset check, the scan
+shift and the timer comparison on its final layout. Nothing of the revision
+is open.
