@@ -1,0 +1,12 @@
+# Synthesis of the release 1.1 patch logic: gatesyn runs tools/lags_patch.tcl
+
+$(LAGS_PATCH_NETLIST): eco/lags/cfpd_lags_patch.sv tools/lags_patch.tcl flow/cells.tcl
+	@mkdir -p $(dir $@)
+	SYNTH_OUT=$(dir $@) gatesyn --run-record $(dir $@)run.json tools/lags_patch.tcl > $(dir $@)synth.log 2>&1 \
+		|| { tail -n 20 $(dir $@)synth.log; exit 1; }
+
+# Equivalence of a release 1.1 netlist with the changed RTL: the 1.0 proof's job with the changed sources and the
+# stages of their synthesis. Arguments: netlist, build folder
+lags_equiv = if ($(subst $(RTL_FILES),$(LAGS_RTL),$(subst $(dir $(NETLIST))stages,$(LAGS)/synth/stages,$(call equiv,$(1),$(2))))); \
+	then echo "equiv: $(1) is equivalent to the changed RTL"; \
+	else echo "equiv: FAILED on $(1), see $(2)/eqcheck.out"; exit 1; fi
