@@ -255,3 +255,6 @@ include ci.mk
 include tools/checks.mk
 include eco.mk
 include mutants.mk
+include sram.mk
+include sensitive.mk
+include lags.mk

@@ -3,12 +3,17 @@
 SIGNOFF_CONFIG = signoff/cfpd.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci test-model signoff-ci signoff-early signoff check-timing check-timing-bad
+.PHONY: ci test-model test-model-lags signoff-ci signoff-early signoff signoff-1.0 check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
+
+# The changed model of release 1.1 and its cases, in the patched copy
+test-model-lags: $(LAGS)/design.json
+	python3 $(LAGS_SRC)/model/test_model.py
+	python3 $(LAGS_SRC)/model/make_cases.py --check
 
 # Sources, bench, coverage and mutants
 signoff-ci:
@@ -18,14 +23,15 @@ signoff-ci:
 signoff-early: $(B)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def --out $(SIGNOFF_OUT)/early
 
-ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan check-scan-bad check-equiv
+ci: test-model signoff-ci ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan check-scan-bad check-equiv \
+	test-model-lags lags-signoff-ci
 
-# Whole sign-off of both revisions: each built to GDS and views, the sign-off command on each, then the project's own
+# Whole sign-off of both release 1.0 revisions: each built to GDS and views, the sign-off command on each, then the project's own
 # checks on each final layout. Every step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, for runs whose layouts are to be the reference.
 SIGNOFF_FLAGS ?=
 own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
-signoff: views picture eco-views eco-picture
+signoff-1.0: views picture eco-views eco-picture
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cfpd || { echo "FAILED: sign-off of cfpd"; failed=1; }; \
 	$(call own_check,check-floorplan CHECK_STAGE=final); \
@@ -38,6 +44,21 @@ signoff: views picture eco-views eco-picture
 	$(call own_check,check-xprop XPROP_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \
 	$(call own_check,check-scan SCAN_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO)/checks); \
 	if [ $$failed = 0 ]; then echo "make signoff: both revisions and every own check passed"; \
+	else echo "make signoff: FAILED"; exit 1; fi
+
+# Whole sign-off of release 1.1: the 1.0 databases of both revisions, both changed layouts to GDS and views, the sign-off
+# command on each changed layout, then the project's own checks on each. Every step runs, and the target fails at the
+# end if any of them failed.
+signoff: lags-views lags-picture $(LAGS_NETLIST)
+	@failed=0; \
+	for name in cfpd_lags cfpd_eco_lags; do \
+		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \
+		$(call own_check,$$name-own-checks); \
+		$(call own_check,$$name-check-timing); \
+	done; \
+	$(call own_check,sensitive-nets-bad); \
+	$(call own_check,check-scan-bad SCAN_NETLIST=$(LAGS_BASE)/netlist/final.v CHECKS_BUILD=$(LAGS_BASE)/checks); \
+	if [ $$failed = 0 ]; then echo "make signoff: both release 1.1 layouts and every own check passed"; \
 	else echo "make signoff: FAILED"; exit 1; fi
 
 # The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
