@@ -10,11 +10,6 @@ test-model:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-# The changed model of release 1.1 and its cases, in the patched copy
-test-model-lags: $(LAGS)/design.json
-	python3 $(LAGS_SRC)/model/test_model.py
-	python3 $(LAGS_SRC)/model/make_cases.py --check
-
 # Sources, bench, coverage and mutants
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
@@ -49,7 +44,7 @@ signoff-1.0: views picture eco-views eco-picture
 # Whole sign-off of release 1.1: the 1.0 databases of both revisions, both changed layouts to GDS and views, the sign-off
 # command on each changed layout, then the project's own checks on each. Every step runs, and the target fails at the
 # end if any of them failed.
-signoff: lags-views lags-picture $(LAGS_NETLIST)
+signoff: lags-views lags-picture lags-synth
 	@failed=0; \
 	for name in cfpd_lags cfpd_eco_lags; do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \

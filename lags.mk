@@ -8,7 +8,7 @@ LAGS_RTL = $(addprefix $(LAGS_SRC)/,$(shell python3 -c 'import json; print(" ".j
 LAGS_PATCH_NETLIST = $(LAGS)/patch/cfpd_lags_patch.v
 export LAGS_PATCH_NETLIST
 
-.PHONY: lags-src lags-synth lags-final lags-views lags-signoff-ci FORCE \
+.PHONY: lags-src lags-synth lags-final lags-views lags-signoff-ci test-model-lags FORCE \
 	$(foreach name,cfpd_lags cfpd_eco_lags,$(addprefix $(name)-,views check check-bad count check-timing equiv equiv-bad \
 		equiv-bad xprop scan sensitive sram-margin changed-paths own-checks))
 
@@ -113,6 +113,17 @@ $(2)/reports/base.pins.tsv $(2)/reports/base.cells.tsv &: $(2)/base.odb eco/dump
 $(2)/reports/count.txt: $(2)/final.odb $(2)/reports/base.cells.tsv eco/count.tcl
 	@$$(call lags_step,$(2),$(4),$(5),count,eco/count.tcl,COUNT_STAGE=final)
 
+# Worst paths into the changed pins, on the start and on the changed layout
+$(2)/reports/changed_paths_start.tsv: $(3)/final.odb $(3)/spef/final.max.spef $(2)/reports/patch.txt eco/lags/timing.tcl
+	@$$(call lags_step,$(3),$(4),$(5),changed_paths_$(1),eco/lags/timing.tcl,CHANGED_REPORT=$(2)/reports/patch.txt \
+		CHANGED_OUT=$$@)
+
+$(2)/reports/changed_paths_final.tsv: $(2)/final.odb $(2)/spef/final.max.spef eco/lags/timing.tcl
+	@$$(call lags_step,$(2),$(4),$(5),changed_paths,eco/lags/timing.tcl,CHANGED_REPORT=$(2)/reports/patch.txt \
+		CHANGED_OUT=$$@)
+
+$(1)-changed-paths: $(2)/reports/changed_paths_start.tsv $(2)/reports/changed_paths_final.tsv
+
 $(2)/netlist/final.v: $(2)/final.odb eco/netlist.tcl
 	@mkdir -p $(2)/netlist
 	@FLOW_BUILD=$(2) NETLIST_STAGE=final NETLIST_OUT=$$@ $$(call layout,$(2)/netlist/final.log,eco/netlist.tcl)
@@ -180,17 +191,6 @@ $(1)-scan: $(2)/netlist/final.v $(SRAM_LIB)
 $(1)-sensitive: $(2)/final.odb $(2)/spef/final.max.spef
 	@$$(call sensitive_check,$(1),$(2),$(3),$(4),$(SENSITIVE_LIMIT))
 
-# Worst paths into the changed pins, on the start and on the changed layout
-$(2)/reports/changed_paths_start.tsv: $(3)/final.odb $(3)/spef/final.max.spef $(2)/reports/patch.txt eco/lags/timing.tcl
-	@$$(call lags_step,$(3),$(4),$(5),changed_paths_$(1),eco/lags/timing.tcl,CHANGED_REPORT=$(2)/reports/patch.txt \
-		CHANGED_OUT=$$@)
-
-$(2)/reports/changed_paths_final.tsv: $(2)/final.odb $(2)/spef/final.max.spef eco/lags/timing.tcl
-	@$$(call lags_step,$(2),$(4),$(5),changed_paths,eco/lags/timing.tcl,CHANGED_REPORT=$(2)/reports/patch.txt \
-		CHANGED_OUT=$$@)
-
-$(1)-changed-paths: $(2)/reports/changed_paths_start.tsv $(2)/reports/changed_paths_final.tsv
-
 # SRAM paths with the derates taken from the kit's flip-flops
 $(SRAM_MARGIN)/$(1).tsv: $(2)/final.odb $(2)/spef/final.max.spef $(SRAM_DERATES) flow/sram_margin.tcl $(LAYOUT_COMMON)
 	$$(call sram_margin_run,$(1),$(2),$(3))
@@ -205,6 +205,11 @@ endef
 
 $(eval $(call lags_checks,cfpd_lags,$(LAGS_BASE),$(SDC_FUNC),$(SDC_SHIFT),$(CHECKS_BUILD)/netlist/final.v))
 $(eval $(call lags_checks,cfpd_eco_lags,$(LAGS_ECO),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT),$(ECO)/netlist/final.v))
+
+# The changed model of release 1.1 and its cases, in the patched copy
+test-model-lags: $(LAGS)/design.json
+	python3 $(LAGS_SRC)/model/test_model.py
+	python3 $(LAGS_SRC)/model/make_cases.py --check
 
 # Sources, bench, coverage and mutants of the changed design, as CI runs them
 lags-signoff-ci: $(LAGS)/design.json
