@@ -8,7 +8,7 @@ LAGS_RTL = $(addprefix $(LAGS_SRC)/,$(shell python3 -c 'import json; print(" ".j
 LAGS_PATCH_NETLIST = $(LAGS)/patch/cfpd_lags_patch.v
 export LAGS_PATCH_NETLIST
 
-.PHONY: lags-src lags-synth lags-final lags-views lags-signoff-ci test-model-lags FORCE \
+.PHONY: lags-src lags-synth lags-final lags-views lags-signoff-ci lags-prove-mutants test-model-lags FORCE \
 	$(foreach name,cfpd_lags cfpd_eco_lags,$(addprefix $(name)-,views check check-bad count check-timing equiv equiv-bad \
 		equiv-bad xprop scan sensitive sram-margin changed-paths own-checks))
 
@@ -49,9 +49,10 @@ $(2)/base.odb: $(3)/final.odb
 $(2)/reports/start.sensitive.tsv: $(3)/final.odb $(3)/spef/final.max.spef flow/sensitive_nets.tcl
 	@mkdir -p $(2)/reports $(2)/logs
 	@rm -f $$@ $$@.new
-	-@FLOW_BUILD=$(3) SDC_FUNC=$(4) SDC_SHIFT=$(5) SENSITIVE_LIMIT=$(SENSITIVE_LIMIT) \
+	@(FLOW_BUILD=$(3) SDC_FUNC=$(4) SDC_SHIFT=$(5) SENSITIVE_LIMIT=$(SENSITIVE_LIMIT) \
 		SENSITIVE_LIMIT_HIGH=$(SENSITIVE_LIMIT_HIGH) SENSITIVE_OUT=$$@.new \
-		$$(call layout,$(2)/logs/start_sensitive.log,flow/sensitive_nets.tcl)
+		$$(call layout,$(2)/logs/start_sensitive.log,flow/sensitive_nets.tcl)) > /dev/null \
+		|| echo "sensitive nets of $(3): over the limit, as expected of a 1.0 layout; the table is kept"
 	@grep -q '^check: worst bump' $(2)/logs/start_sensitive.log && ! grep -q 'found FAILED' $(2)/logs/start_sensitive.log \
 		|| { tail -n 5 $(2)/logs/start_sensitive.log; echo "sensitive nets of $(3) could not be listed"; exit 1; }
 	@mv $$@.new $$@
@@ -210,6 +211,12 @@ $(eval $(call lags_checks,cfpd_eco_lags,$(LAGS_ECO),$(ECO_SDC_FUNC),$(ECO_SDC_SH
 test-model-lags: $(LAGS)/design.json
 	python3 $(LAGS_SRC)/model/test_model.py
 	python3 $(LAGS_SRC)/model/make_cases.py --check
+
+# The proofs of the mutants that survive the bench, on the changed RTL
+lags-prove-mutants: $(LAGS)/design.json
+	@for proof in $(MUTANT_PROOFS); do \
+		python3 scripts/prove_mutant.py $(MUTANT_CASES)/$$proof.json --build $(LAGS)/mutants \
+			--timeout $(MUTANT_TIMEOUT_S) --sources $(LAGS_SRC) || exit 1; done
 
 # Sources, bench, coverage and mutants of the changed design, as CI runs them
 lags-signoff-ci: $(LAGS)/design.json

@@ -28,13 +28,13 @@ def run(command, log, cwd, timeout=None):
             raise
 
 
-def prepare_copies(case, build):
-    design = json.loads((ROOT / "design.json").read_text())
+def prepare_copies(case, build, sources):
+    design = json.loads((sources / "design.json").read_text())
     for side in ("gold", "gate"):
         shutil.rmtree(build / side, ignore_errors=True)
         (build / side / "rtl").mkdir(parents=True)
         for name in design["files"]:
-            shutil.copy(ROOT / name, build / side / name)
+            shutil.copy(sources / name, build / side / name)
     patch = ROOT / case["patch"]
     if run(["patch", "-p1", "--forward", "--batch", "-i", str(patch)], build / "patch.log", build / "gate") != 0:
         sys.exit(f"prove: {case['patch']} does not apply to the RTL, see {build / 'patch.log'}")
@@ -193,6 +193,7 @@ def main():
     parser.add_argument("case")
     parser.add_argument("--build", required=True)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--sources", default=str(ROOT), help="folder of the design description and its RTL")
     arguments = parser.parse_args()
 
     case_file = pathlib.Path(arguments.case)
@@ -203,7 +204,7 @@ def main():
     build.mkdir(parents=True)
 
     start = time.monotonic()
-    files, changed = prepare_copies(case, build)
+    files, changed = prepare_copies(case, build, pathlib.Path(arguments.sources).resolve())
     ports = write_miter(case, build, files)
     if case.get("environment"):
         write_environment(case, build, ports)
