@@ -138,3 +138,33 @@ use ideal clocks.
      - 0
      - 48.9%; revision 50 cells added
      - release.rst
+   * - lags layouts, first build
+     - ``a95e6f7``
+     - edit of both 1.0 layouts to final; own checks; scan check found the new register's nets written as a bus
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 62 cells added in each
+     - lags.rst
+   * - sign-off 6, ``cfpd_lags``
+     - ``89b1086``
+     - recording run, PASS, own checks pass
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 62 cells added (66 with diodes)
+     - lags.rst
+   * - sign-off 7, ``cfpd_eco_lags``
+     - ``89b1086``
+     - recording run, PASS, own checks pass
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 62 cells added (66 with diodes)
+     - lags.rst
