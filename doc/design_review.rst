@@ -160,3 +160,97 @@ and the release run of both revisions in the runs table).
        travels with the tile. It restarts at 0 when ``enable`` is set.
      - ``test=markers``, ``test=config``
      - pass
+
+Release 1.1: the LAGS register
+------------------------------
+
+The change that makes the largest lag a register field was reviewed before
+design work by one reviewer who had only the specification, the interface and
+the change. The rows below are that review's findings. Bench runs are those of
+the changed sources (``build/lags/design.json``), and the sign-off runs are
+those of the release 1.1 layouts in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 24 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - L1
+     - A new register hung on the nearest clock leaf may sit behind a clock
+       gate, such as a coefficient word's. A write of 3 then answers code 0,
+       but the register never sees an edge, reads back 6 and every pixel is
+       summed at M = 6. Only the edited netlist shows it.
+     - serious
+     - The edit takes the nearest leaf buffer of ``clk`` that has no clock
+       gate above it, and each bit holds its value through a load
+       multiplexer.
+     - equivalence of both edited netlists with the changed RTL (clock gates
+       proved as enables), every bench run in gate-level simulation of both
+       (sign-off ``gatesim``)
+     - equivalent; gate-level runs pass
+   * - L2
+     - The nearest scan chain may be the ``ring_clk`` chain. A ``clk`` flop
+       behind a ``ring_clk`` flop then misses hold in shift, since ``clk``
+       arrives 0.68 to 1.76 ns later.
+     - medium
+     - The edit stitches the register into a ``clk`` chain, ahead of a flop
+       whose scan input comes straight from another ``clk`` flop.
+     - scan shift simulation through all nine chains of both edited
+       netlists, shift-mode hold in sign-off
+     - pass
+   * - L3
+     - "A write of 0 or 7 is refused" did not say whether the word or the
+       field is meant. Read as the word, 0x00000008 sets M = 0 and every value
+       becomes 0.
+     - medium
+     - Only bits 2:0 are looked at, and a field of 0 or 7 is refused. The
+       code table names the new refusal.
+     - ``test=lags_config`` (0x7, 0xF, 0xFFFFFFF8 refused; 0xB reads 3,
+       0xFFFFFFFA reads 2)
+     - pass
+   * - L4
+     - Address 0x03 changes meaning. A 1.0 master reading it gets code 0 and
+       data 6 in place of code 1 and 0, and a stray write while idle now
+       changes every later pixel without a flag.
+     - medium
+     - The interface lists the unmapped addresses and tells how to tell the
+       releases apart. The bench's probe of an unmapped address moved to
+       0x04.
+     - ``test=config``, ``test=lags_config``
+     - pass
+   * - L5
+     - Only the change note defined M. The arithmetic, the configuration, the
+       model and the case format still assumed six lags, so a normalizer that
+       ignores M passed every 1.0 case.
+     - medium
+     - M is in the arithmetic and configuration of the specification, the
+       register table, the model and the cases (expected values for M = 1 to
+       5).
+     - ``test=lags`` (M = 1 to 6, changed between tiles), the model's tests,
+       mutants of the changed RTL
+     - pass
+   * - L6
+     - The edited layouts cannot be proved against the 1.0 RTL, and no change
+       count was named.
+     - medium
+     - The changed sources are a patch applied to a copy, the proof runs
+       against that copy, and each revision's edit is counted against its own
+       1.0 layout.
+     - ``make cfpd_lags-equiv`` and ``cfpd_eco_lags-equiv``, sign-off
+       ``equiv``, ``frozen`` and the change-count goal
+     - equivalent; 62 cells added in each revision by sign-off's count
+       (66 with the router's antenna diodes), none moved or resized
+   * - L7
+     - The reset of the new register was not named. On ``ring_rst_n`` a ring
+       reset would set M back to 6, which the interface forbids.
+     - low
+     - The register takes the reset of COMPONENTS, the synchronized main
+       reset, with the scan-mode bypass.
+     - ``test=lags_config`` (``ring_rst_n`` keeps M, ``rst_n`` sets 6),
+       the four-state check of both edited netlists
+     - pass

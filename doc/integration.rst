@@ -11,13 +11,23 @@ either of them. The ports and their behaviour are in "Interface of the
 coherence engine", the floorplan in the specification (section "Floorplan"),
 and the revision in "Revision with the coherence port on the north edge".
 
+Release 1.1 adds the LAGS register to both revisions by a functional ECO on
+their routed 1.0 layouts. The release 1.1 layouts are ``cfpd_lags`` (from
+``cfpd``) and ``cfpd_eco_lags`` (from ``cfpd_eco``). Their ports, pins,
+outline, clock trees and every 1.0 cell stay as they were, so a top level
+built around a 1.0 view takes the 1.1 view in its place. What changes for
+integration is below under "Release 1.1".
+
 Views
 -----
 
 ``make views`` builds the base's views into ``build/flow/final/`` and
 ``make eco-views`` the revision's into ``build/eco/final/``, each from the
 committed sources (the revision's from the base's routed database, which make
-builds first). Both folders hold the same files.
+builds first). ``make lags-views`` builds the release 1.1 views into
+``build/lags/base/final/`` (``cfpd_lags``) and ``build/lags/eco/final/``
+(``cfpd_eco_lags``), after the 1.0 databases that they start from. Every
+folder holds the same files.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +70,21 @@ builds first). Both folders hold the same files.
 
 The Liberty views carry no driving cells and no derates, so the chip level
 applies its own drive and on-chip variation. The SRAM timing inside them rests
-on the macro's typical-only Liberty, derated by 10%, so figures that depend on
-it are estimates.
+on the macro's typical-only Liberty, so figures that depend on it are
+estimates. The constraints derate the SRAMs by 10% in the layouts' own timing,
+and the views leave that derate out with the others.
+
+The SRAM macros have Liberty data at tt, 1.8 V and 25 C only, and the
+constraints derate them by just 10%. We therefore also timed every path into
+and out of the macros with derates from the kit's flip-flops: 2.089 on the
+read delay at ss, 0.619 at ff, and the macro's setup and hold times grown by
+0.167 ns at ss and 0.028 ns at ff. The worst slacks were +3.831 ns on the read
+data at ss and +0.107 ns hold into the macros at ff, the same in both 1.0
+revisions and within 5 ps in both release 1.1 layouts (run record "SRAM
+derates from the kit's flip-flops"). These are estimates. The read path is met up to about 11.9
+times the typical read delay, and hold into the macros while the macro's hold
+time at ff stays below +0.079 ns, so an SRAM model at ss and ff can be judged
+against those limits.
 
 Pins
 ----
@@ -314,10 +337,53 @@ port budgets count from the mean arrival at the port registers:
      - 40 ns
    * - ``scan_*`` in shift mode
      - 20 ns
-     - 20 ns Both resets need
-four ``ring_clk`` cycles low with both clocks running.
+     - 20 ns
+
+Both resets need four ``ring_clk`` cycles low with both clocks running.
 
 Scan has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``ring_clk``. In shift mode both clocks run at 20 MHz with ``scan_mode`` and
 ``scan_en`` high, and the scan ports have 20 ns on each side. ``scan_mode`` must
 be low in functional use, since it takes both resets straight from the pins.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the LAGS register (address 0x03, rw, locked while the engine
+is not idle, reset value 6). Bits 2:0 hold the largest lag M, 1 to 6, and the
+coherence value sums the lag averages of lags 1 to M. With M = 6 every output
+equals that of release 1.0, and the cycles a pixel do not change. "Interface of
+the coherence engine" in the changed sources (``build/lags/src/doc/``) gives
+the full register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x03
+     - LAGS
+     - rw, locked
+     - 6
+     - bits 2:0 largest lag M, 1 to 6; a write of 0 or 7 in bits 2:0 is
+       refused as a write of 0 to COMPONENTS is
+
+A master that read 0x03 under release 1.0 got code 1 with data 0, and a write
+there was refused. Under release 1.1 a read gives code 0 with M, and a write
+while idle with 1 to 6 in bits 2:0 is taken.
+
+Both release 1.1 layouts keep the ports, pins, outline and clock trees of their
+1.0 layouts, and every 1.0 cell in its place and size. Each adds 66 cells next
+to the logic that they read: the three register bits, 35 cells of patch logic,
+24 repair buffers and 4 antenna diodes. The register bits hang on an existing
+leaf buffer of ``clk`` (``clkbuf_leaf_162_clk``), so the insertion delays above
+hold as they are, and they sit in scan chain 2, which grows from 1,569 to
+1,572 flops. Nine nets of the reset trees were routed again with twice the
+layers' spacing (run record "Nets into asynchronous resets and the SRAMs").
+
+The views of the release 1.1 layouts are the files listed under "Views", in
+``build/lags/base/final/`` and ``build/lags/eco/final/``, with the constraints
+of their 1.0 revisions.

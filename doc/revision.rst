@@ -76,4 +76,14 @@ moves. ``make eco-views`` builds the base if needed, runs these stages and
 writes the revision's views. ``make eco-count`` prints the change count by
 kind, ``make eco-check`` holds the pins to the settings and the base, and
 ``make eco-equiv`` proves the revision's netlist equal to the base's and to
-the RTL. ``make signoff`` builds and signs off both revisions.
+the RTL. ``make signoff-1.0`` builds and signs off both revisions.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the LAGS register to the revision in the same way as to the
+base: ``eco/lags/patch.tcl`` edits the revision's routed database into
+``cfpd_eco_lags``, and the stages above route, repair antennas and fill it.
+The coherence pins, their buffers and budgets stay as described here, and the
+edit touches no net of the coherence port. The run record "Release 1.1: the
+LAGS register by functional ECO" gives the cells and paths of both edits.
