@@ -48,7 +48,7 @@ signoff: lags-views lags-picture lags-synth
 	@failed=0; \
 	for name in cfpd_lags cfpd_eco_lags; do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \
-		$(call own_check,$$name-own-checks); \
+		$(call own_check,-k $$name-own-checks); \
 		$(call own_check,$$name-check-timing); \
 	done; \
 	$(call own_check,sensitive-nets-bad); \

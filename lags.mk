@@ -176,11 +176,7 @@ $(1)-equiv: $(2)/netlist/final.v $(LAGS_NETLIST) $(SRAM_LIB)
 
 # The start's netlist lacks the change, so the same proof must find it different
 $(1)-equiv-bad: $(5) $(LAGS_NETLIST) $(SRAM_LIB)
-	@if ($$(call lags_equiv,$(5),$(2)/checks/equiv_bad)) > $(2)/checks/equiv_bad.txt 2>&1; then \
-		echo "$(1)-equiv-bad: FAILED, the 1.0 netlist passed as the changed RTL"; exit 1; fi
-	@test "$$$$(cat $(2)/checks/equiv_bad/status 2>/dev/null)" = 1 || { \
-		echo "$(1)-equiv-bad: FAILED, the proof ended without a difference"; exit 1; }
-	@echo "$(1)-equiv-bad: the proof found the 1.0 netlist different from the changed RTL"
+	@$$(call lags_equiv_bad,$(5),$(2)/checks/equiv_bad,$(1)-equiv-bad)
 
 $(1)-xprop: $(2)/netlist/final.v $(SRAM_LIB)
 	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(2)/netlist/final.v CHECKS_BUILD=$(2)/checks
