@@ -21,7 +21,7 @@ index d8bb971..c580e01 100644
 \ No newline at end of file
 +}
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 11cec6e..2c1f1b1 100644
+index 11cec6e..ed44d68 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -205,8 +205,9 @@ request.
@@ -49,16 +49,18 @@ index 11cec6e..2c1f1b1 100644
     * - 0x40 + 16k + n
       - COEFFICIENT
       - rw, locked
-@@ -253,13 +260,20 @@ none of them.
+@@ -253,13 +260,21 @@ none of them.
  taken has left on the coherence port, with no tile in progress. Locked
  registers take a write only while ``idle`` is set. A refused write leaves the
  register unchanged, sets ``config_refused`` and answers code 1. A write of 0 to
 -COMPONENTS, and a write to an unmapped or read-only address, are refused in the
 -same way. A read of an unmapped address answers code 1 with data 0 and sets no
+-flag. A write to STATUS is always taken (code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
 +COMPONENTS, a write of 0 or 7 in bits 2:0 of LAGS, and a write to an unmapped
 +or read-only address, are refused in the same way. Only bits 2:0 of a LAGS
-+write are looked at, so 0x0000000B sets M to 3. A read of an unmapped address answers code 1 with data 0 and sets no
- flag. A write to STATUS is always taken (code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
++write are looked at, so 0x0000000B sets M to 3. A read of an unmapped address
++answers code 1 with data 0 and sets no flag. A write to STATUS is always taken
++(code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
  clears that flag. Writes to CONTROL are always taken.
  
 -After reset K is 1 and every coefficient is 0, so an engine that is enabled
@@ -75,7 +77,7 @@ index 11cec6e..2c1f1b1 100644
  Requests to one address are executed in the order the master sends them, since
  only one request is outstanding at a time. A flag that is set by the engine in
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 69c98cf..37e9eb8 100644
+index 69c98cf..e9c515c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -6,8 +6,9 @@ receive ASIC. The beamformer's delay stage streams focused I/Q samples for 32
@@ -133,6 +135,24 @@ index 69c98cf..37e9eb8 100644
  the pixels already taken are delivered before ``idle`` rises.
  
  Clock trees
+@@ -748,11 +756,15 @@ testbench reads: the sample beats with their markers, the configuration and the
+ expected coherence values with their pixel indices. The testbench in ``tb/``
+ checks every output against them, in order, and its own scoreboard checks the
+ handshake rules, the register behaviour and the resets of "Interface of the
+-coherence engine".
++coherence engine". The cases in ``tests/cases/lags/`` hold the expected values
++of one stream at M = 1 to 5, and the ``lags`` run sets M between tiles to each
++value from 1 to 6 in turn.
+ 
+ Four of the thirty mutants drawn over all modules survived the testbench. One
+ of them is now caught by a check of the ``resets`` run, and the other three are
+-proved equivalent to the RTL at the ports of the module that holds them.
++proved equivalent to the RTL at the ports of the module that holds them. With
++the LAGS register the draw gives the same three survivors, and their proofs
++hold on the changed RTL as well.
+ ``make prove-mutants`` runs the proofs, and ``make prove-mutants-bad`` shows
+ each of them refusing a planted change that a port can see.
+ 
 diff --git a/model/cfpd_model.py b/model/cfpd_model.py
 index 70372d8..b4513fe 100644
 --- a/model/cfpd_model.py

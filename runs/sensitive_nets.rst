@@ -62,7 +62,7 @@ clkbuf_16) switch at 0.46 to 0.48 VDD at ss and 0.43 to 0.44 VDD at ff. A net
 that stands low must therefore be lifted by 0.42 VDD, and one that stands high
 pulled down by 0.52 VDD, before a flop or a buffer responds. In operation every
 reset pin stands released (high), and so does every net of the trees, since
-they hold no inverter. Each limit keeps 0.7 of its distance: 0.37 VDD on a net
+they hold no inverter. Each limit keeps about 0.71 of its distance: 0.37 VDD on a net
 that stands high and 0.30 VDD on one that stands low. The 0.30 VDD also applies
 to the SRAM clock nets (``clk0``), where a bump would be a false edge, and to
 the tied SRAM inputs that every write samples (``din0[31:24]`` and
