@@ -168,3 +168,23 @@ use ideal clocks.
      - 0
      - 48.9%; 62 cells added (66 with diodes)
      - lags.rst
+   * - release run 1.1, first
+     - ``4eb71cb``
+     - make signoff with release bars; PASS for cfpd_lags, stopped at its planted proof case
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 62 cells added
+     - release.rst
+   * - release run 1.1
+     - ``00a9bea``
+     - make signoff with release bars, PASS for cfpd_lags and cfpd_eco_lags; own checks pass but the revision's planted proof case
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 62 cells added in each
+     - release.rst

@@ -1,5 +1,96 @@
-Release run of both revisions
-=============================
+Release runs
+============
+
+A release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+with an empty build folder. The sign-off command then runs under the release
+bars, which compare the figures with ``runs/signoff.csv`` and allow no open
+item, and every own check runs on each final layout.
+
+Release 1.1
+-----------
+
+The release run of release 1.1 ran on a clean checkout of commit ``00a9bea``.
+It synthesized the RTL, laid out both 1.0 revisions to their final databases,
+applied ``eco/lags.patch`` to a copy and synthesized the changed RTL, made both
+release 1.1 layouts by the edit and built their views, then ran the sign-off
+command on ``cfpd_lags`` and ``cfpd_eco_lags`` under the release bars and every
+own check on each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfpd_lags``
+     - ``cfpd_eco_lags``
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - record check against ``runs/signoff.csv``
+     - 21 of 21 within 2%
+     - 21 of 21 within 2%
+   * - frozen against the 1.0 layout, change count
+     - 0 changes, 62 cells added
+     - 0 changes, 62 cells added
+   * - pin check against the 1.0 layout, and its planted move
+     - passed; move found
+     - passed; move found
+   * - proof against the changed RTL, and of the 1.0 netlist against it
+     - equivalent; five differing points named, then out of budget
+     - equivalent; out of budget with no difference named (FAILED)
+   * - four-state reset check, scan shift through all nine chains
+     - passed, passed
+     - passed, passed
+   * - sensitive nets, SRAM margins
+     - every net protected; SRAM paths met with the derived derates
+     - the same
+   * - flow's timer against sign-off
+     - within 32 ps at the worst endpoints
+     - within 32 ps at the worst endpoints
+
+The verdict lines of the two sign-off runs read::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cfpd_lags: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS cfpd_eco_lags: 31 passed; not applicable: rebuilt, levels, faults
+
+The sign-off runs gave setup +0.992 ns and hold +0.098 ns on both layouts, 0
+DRC markers, clean LVS and antennas, 0.344% IR drop and 108.2 mW. The final
+DEF files of both layouts are byte for byte those of the recording runs
+(sign-offs 6 and 7), apart from their header lines.
+
+A first release run, of commit ``4eb71cb``, gave SIGNOFF PASS for
+``cfpd_lags`` under the release bars, but its planted proof case stopped the
+own checks: the proof of the 1.0 netlist against the changed RTL named five
+points that differ and then ran out of its wall budget on the registers that
+the 1.0 netlist lacks, and ended inconclusive, where the case had asked for an
+outright difference. That run was stopped before the revision's sign-off. The
+case now also passes on differing points named before the budget ran out
+(``6b0cdfe``), and ``make signoff`` runs each layout's checks on past a
+failure, so that every one reports.
+
+Every other own check passed, and so did the planted cases of the sensitive
+nets and of the scan shift. The target ended with ``make signoff: FAILED``, on
+the revision's planted proof case alone. That case proves the 1.0 revision's
+netlist against the changed RTL and must see the proof refuse it with a
+difference. The proof did refuse it (it ended inconclusive, exit 2, so the
+check failed as it should), but in its 600 s wall budget it named no differing
+point, which the case demands. On the recording build, with four threads, the
+same case ended on an outright difference (exit 1), and the base's case named
+five differing points in this run. The revision's planted case is therefore
+not reliable at eight threads within its budget, and stays open. A rerun of
+that case alone in the same checkout, with a budget of 1,800 s
+(``EQUIV_BUDGET_S=1800`` on the command line, not part of the release run),
+ended inconclusive in the same way.
+
+The whole run took 95 minutes: about 20 for the layouts and views of both
+revisions and both release 1.1 layouts, 36 and 34 for the two sign-off runs,
+and the rest for the own checks.
+
+Later commits change only records and documents.
+
+Release 1.0
+-----------
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
 ``bd8ea2b``, with an empty build folder. It synthesized the RTL, laid out the
