@@ -11,13 +11,12 @@ lags_equiv = if ($(subst $(RTL_FILES),$(LAGS_RTL),$(subst $(dir $(NETLIST))stage
 	then echo "equiv: $(1) is equivalent to the changed RTL"; \
 	else echo "equiv: FAILED on $(1), see $(2)/eqcheck.out"; exit 1; fi
 
-# The same proof on a netlist that lacks the change must find it different: eqcheck either ends on the difference
-# (exit 1), or names the points that differ and then runs out of its budget on the registers that the netlist lacks
-# (exit 2). Arguments: netlist, build folder, name of the check
-lags_equiv_bad = if ($(call lags_equiv,$(1),$(2))) > $(2).txt 2>&1; then \
-	echo "$(3): FAILED, the netlist passed as the changed RTL"; exit 1; fi; \
-	status=$$(cat $(2)/status 2>/dev/null); \
-	if [ "$$status" = 1 ]; then echo "$(3): the proof found $(1) different from the changed RTL"; \
-	elif [ "$$status" = 2 ] && grep -q "diagnosis: points that differ" $(2)/eqcheck.out; then \
-		echo "$(3): the proof named points where $(1) differs from the changed RTL, then ran out of budget"; \
+# The same proof on the edited netlist with one NAND gate turned into a NOR gate must end on the difference
+# (exit 1). Arguments: netlist, build folder, name of the check
+lags_equiv_bad = rm -rf $(2)_netlist && mkdir -p $(2)_netlist \
+	&& sed -f tests/cases/checks/equiv_changed_gate.sed $(1) > $(2)_netlist/cfpd.v; \
+	if cmp -s $(1) $(2)_netlist/cfpd.v; then echo "$(3): FAILED, the case changed nothing"; exit 1; fi; \
+	if ($(call lags_equiv,$(2)_netlist/cfpd.v,$(2))) > $(2).txt 2>&1; then \
+	echo "$(3): FAILED, the changed gate passed"; exit 1; fi; \
+	if [ "$$(cat $(2)/status 2>/dev/null)" = 1 ]; then echo "$(3): the proof found the changed gate"; \
 	else echo "$(3): FAILED, the proof ended without a difference"; exit 1; fi
