@@ -174,9 +174,9 @@ $(1)-check-timing: $(2)/reports/final.endpoints.tsv
 $(1)-equiv: $(2)/netlist/final.v $(LAGS_NETLIST) $(SRAM_LIB)
 	@$$(call lags_equiv,$(2)/netlist/final.v,$(2)/checks/equiv)
 
-# The start's netlist lacks the change, so the same proof must find it different
-$(1)-equiv-bad: $(5) $(LAGS_NETLIST) $(SRAM_LIB)
-	@$$(call lags_equiv_bad,$(5),$(2)/checks/equiv_bad,$(1)-equiv-bad)
+# The same proof must find one changed gate of the edited netlist
+$(1)-equiv-bad: $(2)/netlist/final.v $(LAGS_NETLIST) $(SRAM_LIB)
+	@$$(call lags_equiv_bad,$(2)/netlist/final.v,$(2)/checks/equiv_bad,$(1)-equiv-bad)
 
 $(1)-xprop: $(2)/netlist/final.v $(SRAM_LIB)
 	@$(MAKE) --no-print-directory check-xprop XPROP_NETLIST=$(2)/netlist/final.v CHECKS_BUILD=$(2)/checks
