@@ -68,7 +68,9 @@
       "+test=zero_energy",
       "+test=ring_reset",
       "+test=main_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=lags",
+      "+test=lags_config"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,32 +1,17 @@
-# Release 1.1: the LAGS register, added by a script to the routed layouts of both 1.0 revisions.
-# The changed sources are a patch in eco/lags.patch, applied to a copy; the 1.0 sources and scripts stay as they are.
+# Release 1.1: the LAGS register, added by a script to the routed layouts of both 1.0 revisions. The main sources hold
+# the changed function; eco/lags.patch is the change from 1.0.
 
 LAGS = build/lags
-LAGS_SRC = $(LAGS)/src
-LAGS_SOURCES = $(shell git ls-files rtl tb model tests doc) design.json
-LAGS_RTL = $(addprefix $(LAGS_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+LAGS_RTL = $(DESIGN_FILES)
 LAGS_PATCH_NETLIST = $(LAGS)/patch/cfpd_lags_patch.v
 export LAGS_PATCH_NETLIST
 
-.PHONY: lags-src lags-synth lags-final lags-views lags-signoff-ci lags-prove-mutants test-model-lags FORCE \
+.PHONY: lags-synth lags-final lags-views FORCE \
 	$(foreach name,cfpd_lags cfpd_eco_lags,$(addprefix $(name)-,views check check-bad count check-timing equiv equiv-bad \
-		equiv-bad xprop scan sensitive sram-margin changed-paths own-checks))
-
-# Changed sources
-$(LAGS)/src.sum: eco/lags.patch $(LAGS_SOURCES) scripts/lags_design.py FORCE
-	$(content_stamp)
-
-$(LAGS)/design.json: $(LAGS)/src.sum
-	rm -rf $(LAGS_SRC) && mkdir -p $(LAGS_SRC)
-	@cp -r --parents $(LAGS_SOURCES) $(LAGS_SRC)/
-	patch -s -p1 -d $(LAGS_SRC) < eco/lags.patch
-	python3 scripts/lags_design.py $(LAGS_SRC)/design.json $(LAGS_SRC) $@
-
-lags-src: $(LAGS)/design.json
+		xprop scan sensitive sram-margin changed-paths own-checks))
 
 # Synthesis of the changed RTL, for the proofs and sign-off's equivalence check
 LAGS_NETLIST = $(LAGS)/synth/$(TOP).v
-$(LAGS_RTL): $(LAGS)/design.json ;
 
 $(LAGS)/synth.sum: $(LAGS_RTL) $(SDC_FUNC) tools/synth.tcl flow/cells.tcl $(SRAM_LIB) FORCE
 	$(content_stamp)
@@ -202,21 +187,6 @@ endef
 
 $(eval $(call lags_checks,cfpd_lags,$(LAGS_BASE),$(SDC_FUNC),$(SDC_SHIFT),$(CHECKS_BUILD)/netlist/final.v))
 $(eval $(call lags_checks,cfpd_eco_lags,$(LAGS_ECO),$(ECO_SDC_FUNC),$(ECO_SDC_SHIFT),$(ECO)/netlist/final.v))
-
-# The changed model of release 1.1 and its cases, in the patched copy
-test-model-lags: $(LAGS)/design.json
-	python3 $(LAGS_SRC)/model/test_model.py
-	python3 $(LAGS_SRC)/model/make_cases.py --check
-
-# The proofs of the mutants that survive the bench, on the changed RTL
-lags-prove-mutants: $(LAGS)/design.json
-	@for proof in $(MUTANT_PROOFS); do \
-		python3 scripts/prove_mutant.py $(MUTANT_CASES)/$$proof.json --build $(LAGS)/mutants \
-			--timeout $(MUTANT_TIMEOUT_S) --sources $(LAGS_SRC) || exit 1; done
-
-# Sources, bench, coverage and mutants of the changed design, as CI runs them
-lags-signoff-ci: $(LAGS)/design.json
-	signoff run signoff/cfpd_lags.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/lags-ci
 
 # Picture of the changed area around the new register, with the added cells drawn solid
 LAGS_PICTURE_REACH = 120

@@ -205,8 +205,9 @@ request.
      - done
    * - 1
      - refused: the write was not applied (read-only or unmapped address, a
-       locked register while the engine is not idle, or a component count of
-       0); a read of an unmapped address returns data 0 with this code
+       locked register while the engine is not idle, a component count of 0,
+       or a largest lag of 0 or 7); a read of an unmapped address returns data
+       0 with this code
    * - 2
      - the main domain is in reset: the request was dropped, and data is 0
 
@@ -242,6 +243,12 @@ none of them.
      - 0x1
      - bit 0 ``idle`` (read-only), bit 1 ``marker_error``, bit 2
        ``config_refused``
+   * - 0x03
+     - LAGS
+     - rw, locked
+     - 6
+     - bits 2:0 largest lag M, 1 to 6: the coherence value sums the lag
+       averages of lags 1 to M
    * - 0x40 + 16k + n
      - COEFFICIENT
      - rw, locked
@@ -253,13 +260,21 @@ none of them.
 taken has left on the coherence port, with no tile in progress. Locked
 registers take a write only while ``idle`` is set. A refused write leaves the
 register unchanged, sets ``config_refused`` and answers code 1. A write of 0 to
-COMPONENTS, and a write to an unmapped or read-only address, are refused in the
-same way. A read of an unmapped address answers code 1 with data 0 and sets no
-flag. A write to STATUS is always taken (code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
+COMPONENTS, a write of 0 or 7 in bits 2:0 of LAGS, and a write to an unmapped
+or read-only address, are refused in the same way. Only bits 2:0 of a LAGS
+write are looked at, so 0x0000000B sets M to 3. A read of an unmapped address
+answers code 1 with data 0 and sets no flag. A write to STATUS is always taken
+(code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
 clears that flag. Writes to CONTROL are always taken.
 
-After reset K is 1 and every coefficient is 0, so an engine that is enabled
-without configuration passes its samples through the projector unchanged.
+After reset K is 1, M is 6 and every coefficient is 0, so an engine that is
+enabled without configuration passes its samples through the projector
+unchanged and sums all six lags.
+
+Addresses 0x04 to 0x3F and 0x70 to 0xFF are unmapped. Release 1.0 had no
+LAGS register: address 0x03 was unmapped there, a read answered code 1 with
+data 0 and a write was refused. A master can read 0x03 to tell the releases
+apart.
 
 Requests to one address are executed in the order the master sends them, since
 only one request is outstanding at a time. A flag that is set by the engine in

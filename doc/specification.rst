@@ -6,8 +6,9 @@ receive ASIC. The beamformer's delay stage streams focused I/Q samples for 32
 elements over a 16-frame ensemble, one tile of four pixels at a time. For every
 pixel the engine removes one to three tissue components from each element's
 slow-time vector, correlates the filtered elements at lags 1 to 6, normalizes
-each pair by the two elements' energies and sums the lag averages into one
-16-bit coherence value. It is built in sky130 (sky130hd cells and
+each pair by the two elements' energies and sums the averages of lags 1 to M
+into one 16-bit coherence value, where the largest lag M (1 to 6) is a register
+field. It is built in sky130 (sky130hd cells and
 sky130_sram_2kbyte_1rw1r_32x512_8 macros) for an 82 MHz clock and is handed to
 chip integration as one flat hard macro. The ports, the register ring and the
 reset behaviour are given in "Interface of the coherence engine".
@@ -210,7 +211,9 @@ written into a 32-entry table one cycle later. A pair sum waits in a queue of
 scaled on a two-stage multiplier of its own and added to its lag's total.
 ``sum_ready`` is low while either the energy buffer or the pair queue is full.
 After the last pair of a pixel the six lag averages run on the scaling
-multiplier, and new pairs wait for about 14 cycles. Each lag total is cleared
+multiplier, and new pairs wait for about 14 cycles. Every lag is correlated and
+averaged whatever M is, and averages of lags above M are left out of the sum,
+so M does not change the cycles a pixel. Each lag total is cleared
 as its average reads it. The table counts the results written, and the next
 pixel's first result is written only after the current pixel's last pair has
 read the table. An assertion in the queue stops simulation if it ever
@@ -324,10 +327,15 @@ in its lag's pair count.
 
    S_m   = sum of rho over the 32 - m pairs of lag m               24 bits
    A_m   = (S_m * R_m) >>> 20,  R_m = floor(2^20 / (32 - m) + 0.5)
-   C     = A_1 + A_2 + ... + A_6                                    16 fraction bits
+   C     = A_1 + A_2 + ... + A_M                                    16 fraction bits
    value = sat_16((C + 8) >>> 4)                                    12 fraction bits
 
 ``R_m`` is 33825, 34953, 36158, 37449, 38836 and 40330 for lags 1 to 6.
+M is the LAGS register (reset value 6, which gives the sum of release 1.0). The
+register is written only while the engine is idle, so every pixel of a tile is
+summed with one M. The sum register simply holds while the averages of lags
+above M go by. A sum of fewer averages is smaller in magnitude, so the
+saturation of the six-lag sum covers every M.
 
 Throughput
 ----------
@@ -422,10 +430,10 @@ clocks with a cycle to spare.
 Configuration
 ~~~~~~~~~~~~~
 
-Configuration (``enable``, K and the coefficients) lives in the ``clk`` domain
-and is cleared by ``rst_n``. K resets to 1. K and the coefficients can be
-written only while the engine is idle, which makes every tile of a run use one
-configuration. Clearing ``enable`` stops intake at the next tile boundary, and
+Configuration (``enable``, K, the largest lag M and the coefficients) lives in
+the ``clk`` domain and is cleared by ``rst_n``. K resets to 1 and M to 6. K, M
+and the coefficients can be written only while the engine is idle, which makes
+every tile of a run use one configuration. Clearing ``enable`` stops intake at the next tile boundary, and
 the pixels already taken are delivered before ``idle`` rises.
 
 Clock trees
@@ -748,11 +756,15 @@ testbench reads: the sample beats with their markers, the configuration and the
 expected coherence values with their pixel indices. The testbench in ``tb/``
 checks every output against them, in order, and its own scoreboard checks the
 handshake rules, the register behaviour and the resets of "Interface of the
-coherence engine".
+coherence engine". The cases in ``tests/cases/lags/`` hold the expected values
+of one stream at M = 1 to 5, and the ``lags`` run sets M between tiles to each
+value from 1 to 6 in turn.
 
 Four of the thirty mutants drawn over all modules survived the testbench. One
 of them is now caught by a check of the ``resets`` run, and the other three are
-proved equivalent to the RTL at the ports of the module that holds them.
+proved equivalent to the RTL at the ports of the module that holds them. With
+the LAGS register the draw gives the same three survivors, and their proofs
+hold on the changed RTL as well.
 ``make prove-mutants`` runs the proofs, and ``make prove-mutants-bad`` shows
 each of them refusing a planted change that a port can see.
 

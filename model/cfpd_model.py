@@ -206,8 +206,19 @@ def lag_reciprocal(lag):
 LAG_RECIPROCALS = {lag: lag_reciprocal(lag) for lag in range(1, MAX_LAG + 1)}
 
 
-def normalize(sums, trace=None):
-    """Turn the sums of one pixel, in issue order, into its coherence value."""
+def check_largest_lag(largest_lag):
+    if not 1 <= largest_lag <= MAX_LAG:
+        raise ValueError(f"M = {largest_lag} is outside 1 to {MAX_LAG}")
+    return largest_lag
+
+
+def normalize(sums, trace=None, largest_lag=MAX_LAG):
+    """Turn the sums of one pixel, in issue order, into its coherence value.
+
+    Every lag is averaged, and the averages of lags 1 to `largest_lag` (M)
+    are summed into the value.
+    """
+    check_largest_lag(largest_lag)
     roots = {}
     lag_totals = {lag: 0 for lag in range(1, MAX_LAG + 1)}
     lag_counts = Counter()
@@ -231,7 +242,7 @@ def normalize(sums, trace=None):
             raise RuntimeError(f"lag {lag} has {lag_counts[lag]} pairs")
     averages = {lag: shift_right(lag_totals[lag] * LAG_RECIPROCALS[lag], 20)
                 for lag in lag_totals}
-    total = sum(averages.values())
+    total = sum(averages[lag] for lag in range(1, largest_lag + 1))
     value = saturate(round_shift(total, 4), 16)
 
     if trace is not None:
@@ -243,7 +254,7 @@ def normalize(sums, trace=None):
     return value
 
 
-def pixel_coherence(samples, coefficients, components, trace=None):
+def pixel_coherence(samples, coefficients, components, trace=None, largest_lag=MAX_LAG):
     """Coherence value of one pixel from its 32 elements of 16 samples."""
     peaks = Counter()
     filtered = [project(element, coefficients, components, peaks) for element in samples]
@@ -252,7 +263,7 @@ def pixel_coherence(samples, coefficients, components, trace=None):
         trace["peaks"] = peaks
         trace["filtered"] = filtered
         trace["sums"] = sums
-    return normalize(sums, trace)
+    return normalize(sums, trace, largest_lag)
 
 
 # Sample stream
@@ -389,12 +400,13 @@ class Ingest:
         return tile
 
 
-def run_stream(beats, coefficients, components, ingest=None):
+def run_stream(beats, coefficients, components, ingest=None, largest_lag=MAX_LAG):
     """Expected (pixel index, value) outputs of a stream, in order.
 
     The engine is taken to be enabled before the first beat, so tile numbers
     start at 0. Pass an Ingest to keep its flag and outcome counts.
     """
+    check_largest_lag(largest_lag)
     if ingest is None:
         ingest = Ingest()
     ingest.set_enable(True)
@@ -405,7 +417,7 @@ def run_stream(beats, coefficients, components, ingest=None):
             continue
         number, beat_data = tile
         for pixel, samples in enumerate(tile_samples(beat_data)):
-            value = pixel_coherence(samples, coefficients, components)
+            value = pixel_coherence(samples, coefficients, components, largest_lag=largest_lag)
             outputs.append(((number << 2) | pixel, value))
     return outputs
 
@@ -417,11 +429,15 @@ def read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
+def read_outputs(path):
+    return [(word >> 16, to_signed(word, 16)) for word in read_hex(path)]
+
+
 def read_case(directory):
     counts = read_hex(f"{directory}/count.hex")
     config = read_hex(f"{directory}/config.hex")
     beats = [unpack_beat(word) for word in read_hex(f"{directory}/beats.hex")]
-    expected = [(word >> 16, to_signed(word, 16)) for word in read_hex(f"{directory}/expected.hex")]
+    expected = read_outputs(f"{directory}/expected.hex")
     if len(counts) != 2 or counts[0] != len(beats) or counts[1] != len(expected):
         raise ValueError(f"{directory}: count.hex does not match the beat and output files")
     if len(config) != 1 + COEFFICIENT_WORDS:
@@ -431,9 +447,9 @@ def read_case(directory):
     return config[0], coefficients, beats, expected
 
 
-def print_trace(samples, coefficients, components):
+def print_trace(samples, coefficients, components, largest_lag=MAX_LAG):
     trace = {}
-    pixel_coherence(samples, coefficients, components, trace)
+    pixel_coherence(samples, coefficients, components, trace, largest_lag)
     print("filtered samples (I, Q) by element")
     for element, vector in enumerate(trace["filtered"]):
         print(f"  {element:2d}  " + " ".join(f"{i:5d},{q:5d}" for i, q in vector))
@@ -448,7 +464,7 @@ def print_trace(samples, coefficients, components):
         print(f"  {lower:2d} {upper:2d} {rho:8d}")
     for lag in range(1, MAX_LAG + 1):
         print(f"lag {lag}: S = {trace['lag_totals'][lag]}, A = {trace['averages'][lag]}")
-    print(f"C = {trace['total']}, value = {trace['value']}")
+    print(f"C = {trace['total']} (lags 1 to {largest_lag}), value = {trace['value']}")
 
 
 def main():
@@ -456,12 +472,18 @@ def main():
     parser.add_argument("case", help="case folder with count.hex, config.hex, beats.hex and expected.hex")
     parser.add_argument("--trace", type=int, metavar="OUTPUT",
                         help="print every step of the given output (0 is the first)")
+    parser.add_argument("--lags", type=int, default=MAX_LAG, metavar="M",
+                        help=f"largest lag summed into the value (LAGS), 1 to {MAX_LAG}")
+    parser.add_argument("--expected", metavar="FILE",
+                        help="compare with this file instead of the case's expected.hex")
     arguments = parser.parse_args()
 
     components, coefficients, beats, expected = read_case(arguments.case)
+    if arguments.expected is not None:
+        expected = read_outputs(arguments.expected)
     ingest = Ingest()
-    outputs = run_stream(beats, coefficients, components, ingest)
-    print(f"{arguments.case}: K = {components}, {len(beats)} beats, {len(outputs)} outputs, "
+    outputs = run_stream(beats, coefficients, components, ingest, arguments.lags)
+    print(f"{arguments.case}: K = {components}, M = {arguments.lags}, {len(beats)} beats, {len(outputs)} outputs, "
           f"marker_error {int(ingest.marker_error)}")
 
     if arguments.trace is not None:
@@ -471,7 +493,7 @@ def main():
         for beat in beats:
             tile = ingest.take(beat)
             if tile is not None and tile[0] == wanted >> 2:
-                print_trace(tile_samples(tile[1])[wanted & 3], coefficients, components)
+                print_trace(tile_samples(tile[1])[wanted & 3], coefficients, components, arguments.lags)
                 break
 
     mismatches = [index for index, pair in enumerate(zip(outputs, expected)) if pair[0] != pair[1]]

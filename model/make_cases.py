@@ -8,7 +8,7 @@ import random
 import sys
 
 import cfpd_model as model
-from cfpd_model import Beat, ELEMENTS, FRAMES, MAX_COMPONENTS, PIXELS_PER_TILE, TILE_BEATS
+from cfpd_model import Beat, ELEMENTS, FRAMES, MAX_COMPONENTS, MAX_LAG, PIXELS_PER_TILE, TILE_BEATS
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -271,6 +271,14 @@ def case_list():
     return cases
 
 
+def output_lines(outputs):
+    return [f"{(pixel << 16) | (value & 0xffff):08x}" for pixel, value in outputs]
+
+
+def file_text(files):
+    return {name: "".join(line + "\n" for line in lines) for name, lines in files.items()}
+
+
 def case_files(components, coefficients, beats):
     ingest = model.Ingest()
     outputs = model.run_stream(beats, coefficients, components, ingest)
@@ -279,10 +287,49 @@ def case_files(components, coefficients, beats):
         "count.hex": [f"{len(beats):08x}", f"{len(outputs):08x}"],
         "config.hex": [f"{components:08x}"] + [f"{word:08x}" for word in words],
         "beats.hex": [f"{model.pack_beat(beat):013x}" for beat in beats],
-        "expected.hex": [f"{(pixel << 16) | (value & 0xffff):08x}" for pixel, value in outputs],
+        "expected.hex": output_lines(outputs),
     }
-    text = {name: "".join(line + "\n" for line in lines) for name, lines in files.items()}
-    return text, outputs, ingest
+    return file_text(files), outputs, ingest
+
+
+# Largest lag
+# The lags folder holds no stream of its own. Its files are the outputs of the
+# passthrough stream at M = 1 to 5, whose uniform and alternating pixels give
+# values that step with M, and the passthrough folder's own file serves M = 6.
+LAGS_CASE = "lags"
+LAGS_SOURCE = "passthrough"
+
+
+def lag_case_files(cases):
+    components, coefficients, beats = cases[LAGS_SOURCE]
+    files = {}
+    outputs = {}
+    for largest_lag in range(1, MAX_LAG):
+        outputs[largest_lag] = model.run_stream(beats, coefficients, components, largest_lag=largest_lag)
+        files[f"expected_m{largest_lag}.hex"] = output_lines(outputs[largest_lag])
+    return file_text(files), outputs
+
+
+def compare_folder(folder, text):
+    differences = 0
+    for file_name, content in text.items():
+        path = os.path.join(folder, file_name)
+        if not os.path.exists(path):
+            print(f"  missing {path}")
+            differences += 1
+            continue
+        with open(path) as handle:
+            if handle.read() != content:
+                print(f"  differs {path}")
+                differences += 1
+    return differences
+
+
+def write_folder(folder, text):
+    os.makedirs(folder, exist_ok=True)
+    for file_name, content in text.items():
+        with open(os.path.join(folder, file_name), "w") as handle:
+            handle.write(content)
 
 
 def main():
@@ -294,7 +341,8 @@ def main():
     arguments = parser.parse_args()
 
     differences = 0
-    for name, (components, coefficients, beats) in case_list().items():
+    cases = case_list()
+    for name, (components, coefficients, beats) in cases.items():
         text, outputs, ingest = case_files(components, coefficients, beats)
         folder = os.path.join(arguments.out, name)
         values = [value for _, value in outputs]
@@ -303,24 +351,21 @@ def main():
         if arguments.summary:
             for pixel, value in outputs:
                 print(f"  pixel {pixel:5d}  value {value:6d}  ({value / 4096:+.3f})")
-
         if arguments.check:
-            for file_name, content in text.items():
-                path = os.path.join(folder, file_name)
-                if not os.path.exists(path):
-                    print(f"  missing {path}")
-                    differences += 1
-                    continue
-                with open(path) as handle:
-                    if handle.read() != content:
-                        print(f"  differs {path}")
-                        differences += 1
-            continue
+            differences += compare_folder(folder, text)
+        else:
+            write_folder(folder, text)
 
-        os.makedirs(folder, exist_ok=True)
-        for file_name, content in text.items():
-            with open(os.path.join(folder, file_name), "w") as handle:
-                handle.write(content)
+    text, outputs = lag_case_files(cases)
+    folder = os.path.join(arguments.out, LAGS_CASE)
+    print(f"{LAGS_CASE}: the {LAGS_SOURCE} stream at M = 1 to {MAX_LAG - 1}, {len(outputs[1])} outputs each")
+    if arguments.summary:
+        for largest_lag, values in outputs.items():
+            print(f"  M = {largest_lag}  values " + " ".join(f"{value:6d}" for _, value in values))
+    if arguments.check:
+        differences += compare_folder(folder, text)
+    else:
+        write_folder(folder, text)
 
     if arguments.check and differences:
         print(f"FAIL: {differences} case files differ from the model")

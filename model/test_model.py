@@ -121,6 +121,63 @@ class PixelTest(unittest.TestCase):
         self.assertLess(abs(filtered), 4096)
 
 
+class LargestLagTest(unittest.TestCase):
+
+    def test_six_lags_by_default(self):
+        source = make_cases.Source(17)
+        vectors = make_cases.tissue_vectors()
+        for pixel in (make_cases.echo_pixel(source, 900.0, 120.0, 12.0), noise_pixel(source, 300.0)):
+            self.assertEqual(model.pixel_coherence(pixel, vectors, 2, largest_lag=6),
+                             model.pixel_coherence(pixel, vectors, 2))
+
+    def test_one_lag_by_hand(self):
+        # Elements of (4, 0) in every frame, alternating in sign from element to
+        # element on the second pixel: every energy is 16 * 16 = 256, and a pair
+        # at an odd lag sums to -256.
+        uniform = [[(4, 0)] * FRAMES for _ in range(ELEMENTS)]
+        alternating = [[(4 if element % 2 == 0 else -4, 0)] * FRAMES for element in range(ELEMENTS)]
+
+        # 1/sqrt(256) = 2^-4 = q * 2^-(14 + e) with e = 5 gives q = 32768, and
+        # the iteration ends one below it
+        self.assertEqual(model.rsqrt(256), (32767, 5))
+
+        # rho = ((P * q) >>> 14) * q >>> 14, shifted left by 16 - 2e = 6
+        # P = 256: 8388352 >>> 14 = 511, 511 * 32767 >>> 14 = 1021, rho = 65344
+        # P = -256: -8388352 >>> 14 = -512, -512 * 32767 >>> 14 = -1024, rho = -65536
+        self.assertEqual(model.scale_pair(256, 32767, 5, 32767, 5), 65344)
+        self.assertEqual(model.scale_pair(-256, 32767, 5, 32767, 5), -65536)
+
+        # S_1 = 31 rho, A_1 = (S_1 * 33825) >>> 20, value = (A_1 + 8) >>> 4
+        # 2025664 * 33825 >>> 20 = 65343, (65343 + 8) >>> 4 = 4084
+        # -2031616 * 33825 >>> 20 = -65536, (-65536 + 8) >>> 4 = -4096
+        self.assertEqual(model.pixel_coherence(uniform, zero_vectors(), 1, largest_lag=1), 4084)
+        self.assertEqual(model.pixel_coherence(alternating, zero_vectors(), 1, largest_lag=1), -4096)
+
+        # Lag 2 adds A_2 = 30 * 65344 * 34953 >>> 20 = 65346 on the first pixel,
+        # 65343 + 65346 + 8 >>> 4 = 8168, and 2^16 on the second
+        self.assertEqual(model.pixel_coherence(uniform, zero_vectors(), 1, largest_lag=2), 8168)
+        self.assertEqual(model.pixel_coherence(alternating, zero_vectors(), 1, largest_lag=2), -12)
+
+    def test_lags_out_of_range(self):
+        pixel = [[(4, 0)] * FRAMES for _ in range(ELEMENTS)]
+        for largest_lag in (0, 7):
+            with self.assertRaises(ValueError):
+                model.pixel_coherence(pixel, zero_vectors(), 1, largest_lag=largest_lag)
+            with self.assertRaises(ValueError):
+                model.run_stream([], zero_vectors(), 1, largest_lag=largest_lag)
+
+    def test_every_lag_counts(self):
+        # Any two values of M must differ on most pixels of the case that the
+        # testbench runs at M = 1 to 5, or a wrong M could pass
+        components, coefficients, beats = make_cases.case_list()[make_cases.LAGS_SOURCE]
+        values = [[value for _, value in model.run_stream(beats, coefficients, components, largest_lag=largest_lag)]
+                  for largest_lag in range(1, 7)]
+        for first in range(6):
+            for second in range(first + 1, 6):
+                differing = sum(a != b for a, b in zip(values[first], values[second]))
+                self.assertGreaterEqual(differing, 7, f"M = {first + 1} and {second + 1}")
+
+
 class IngestTest(unittest.TestCase):
 
     def tile(self):
@@ -183,6 +240,24 @@ class CaseTest(unittest.TestCase):
                     self.assertEqual(handle.read(), content, f"{name}/{file_name}")
             read_components, read_coefficients, read_beats, expected = model.read_case(folder)
             self.assertEqual(model.run_stream(read_beats, read_coefficients, read_components), expected, name)
+            self.assertEqual(model.run_stream(read_beats, read_coefficients, read_components, largest_lag=6),
+                             expected, name)
+
+    def test_committed_lags(self):
+        cases = make_cases.case_list()
+        text, _ = make_cases.lag_case_files(cases)
+        folder = os.path.join(make_cases.CASES_DIRECTORY, make_cases.LAGS_CASE)
+        self.assertEqual(sorted(text), [f"expected_m{largest_lag}.hex" for largest_lag in range(1, 6)])
+        components, coefficients, beats, six_lags = model.read_case(
+            os.path.join(make_cases.CASES_DIRECTORY, make_cases.LAGS_SOURCE))
+        for file_name, content in text.items():
+            path = os.path.join(folder, file_name)
+            with open(path) as handle:
+                self.assertEqual(handle.read(), content, file_name)
+            largest_lag = int(file_name[len("expected_m")])
+            expected = model.read_outputs(path)
+            self.assertEqual(len(expected), len(six_lags))
+            self.assertEqual(model.run_stream(beats, coefficients, components, largest_lag=largest_lag), expected)
 
 
 if __name__ == "__main__":

@@ -55,6 +55,7 @@ module cfpd #(
   // Configuration
   logic              enable;
   logic [1:0]        components;
+  logic [2:0]        largest_lag;
   logic [47:0][31:0] coefficients;
   logic              idle;
   logic              marker_error;
@@ -153,21 +154,22 @@ module cfpd #(
   );
 
   cfpd_normalizer #(.CONVERTERS(CONVERTERS)) u_normalizer (
-    .clk       (clk),
-    .rst_n     (main_rst_n),
-    .scan_en   (scan_en),
-    .sum_valid (sum_valid),
-    .sum_ready (sum_ready),
-    .sum_value (sum_value),
-    .sum_lower (sum_lower),
-    .sum_upper (sum_upper),
-    .sum_last  (sum_last),
-    .sum_pixel (sum_pixel),
-    .res_valid (res_valid),
-    .res_ready (res_ready),
-    .res_value (res_value),
-    .res_pixel (res_pixel),
-    .busy      (normalizer_busy)
+    .clk         (clk),
+    .rst_n       (main_rst_n),
+    .scan_en     (scan_en),
+    .largest_lag (largest_lag),
+    .sum_valid   (sum_valid),
+    .sum_ready   (sum_ready),
+    .sum_value   (sum_value),
+    .sum_lower   (sum_lower),
+    .sum_upper   (sum_upper),
+    .sum_last    (sum_last),
+    .sum_pixel   (sum_pixel),
+    .res_valid   (res_valid),
+    .res_ready   (res_ready),
+    .res_value   (res_value),
+    .res_pixel   (res_pixel),
+    .busy        (normalizer_busy)
   );
 
   cfpd_output u_output (
@@ -223,6 +225,7 @@ module cfpd #(
     .answer_data     (answer_data),
     .enable          (enable),
     .components      (components),
+    .largest_lag     (largest_lag),
     .coefficients    (coefficients),
     .idle            (idle),
     .marker_error    (marker_error)

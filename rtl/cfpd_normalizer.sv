@@ -3,13 +3,15 @@
 // results fill a 32-entry table in element order. Pair sums wait in a 16-entry queue until
 // the table holds both of their elements, then take two multiplications on the scaling
 // multiplier and are added to their lag's total. After the pixel's last pair the same
-// multiplier forms the six lag averages, which are summed, rounded and saturated.
+// multiplier forms the six lag averages, and those of lags 1 to M are summed, rounded and
+// saturated.
 module cfpd_normalizer #(
   parameter int CONVERTERS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [2:0]  largest_lag,
   input  logic        sum_valid,
   output logic        sum_ready,
   input  logic [28:0] sum_value,
@@ -492,14 +494,16 @@ module cfpd_normalizer #(
     end
   end
 
-  // sum of the lag averages A_m = (S_m * R_m) >>> 20
+  // sum of the lag averages A_m = (S_m * R_m) >>> 20 up to the largest lag M
+  // The sum holds while the averages of lags above M go by. M is written only while idle, so it is steady
+  // while a pixel's averages are summed, and lag 1 always counts since M is at least 1.
   logic               coherence_clk;
   logic signed [22:0] coherence_sum;
   logic               result_pending;
 
   clock_gate u_coherence_gate (
     .clk       (clk),
-    .enable    (product_kind == OP_AVERAGE),
+    .enable    (product_kind == OP_AVERAGE && product_lag <= largest_lag),
     .scan_en   (scan_en),
     .gated_clk (coherence_clk)
   );

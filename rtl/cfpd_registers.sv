@@ -20,6 +20,7 @@ module cfpd_registers (
 
   output logic              enable,
   output logic [1:0]        components,
+  output logic [2:0]        largest_lag,
   output logic [47:0][31:0] coefficients,
   input  logic              idle,
   input  logic              marker_error
@@ -28,6 +29,7 @@ module cfpd_registers (
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] COMPONENTS = 8'h01;
   localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] LAGS = 8'h03;
 
   // Ring reset seen on clk
   logic ring_running;
@@ -83,11 +85,13 @@ module cfpd_registers (
   logic control_address;
   logic components_address;
   logic status_address;
+  logic lags_address;
   logic write_applies;
   logic write_refused;
   logic read_refused;
   logic write_control;
   logic write_components;
+  logic write_lags;
   logic write_status;
   logic write_coefficient;
 
@@ -95,22 +99,26 @@ module cfpd_registers (
   assign control_address = held_address == CONTROL;
   assign components_address = held_address == COMPONENTS;
   assign status_address = held_address == STATUS;
+  assign lags_address = held_address == LAGS;
 
-  // Locked registers take a write only while idle, and K only from 1 to 3
+  // Locked registers take a write only while idle, K only from 1 to 3 and M only from 1 to 6
   always_comb begin
     write_applies = control_address || status_address;
     if (components_address) begin
       write_applies = idle && held_data[1:0] != 2'd0;
+    end else if (lags_address) begin
+      write_applies = idle && held_data[2:0] != 3'd0 && held_data[2:0] != 3'd7;
     end else if (coefficient_address) begin
       write_applies = idle;
     end
   end
 
   assign write_refused = held_write && !write_applies;
-  assign read_refused = !(control_address || components_address || status_address || coefficient_address);
+  assign read_refused = !(control_address || components_address || status_address || lags_address || coefficient_address);
   assign write_control = execute && held_write && control_address;
   assign write_status = execute && held_write && status_address;
   assign write_components = execute && held_write && components_address && write_applies;
+  assign write_lags = execute && held_write && lags_address && write_applies;
   assign write_coefficient = execute && held_write && coefficient_address && write_applies;
 
   // Control and status
@@ -124,6 +132,7 @@ module cfpd_registers (
       answer_toggle <= 1'b0;
       enable <= 1'b0;
       components <= 2'd1;
+      largest_lag <= 3'd6;
       status_marker_error <= 1'b0;
       status_config_refused <= 1'b0;
     end else begin
@@ -148,6 +157,9 @@ module cfpd_registers (
       end
       if (write_components) begin
         components <= held_data[1:0];
+      end
+      if (write_lags) begin
+        largest_lag <= held_data[2:0];
       end
 
       if (marker_error) begin
@@ -201,6 +213,8 @@ module cfpd_registers (
       read_value[0] = enable;
     end else if (components_address) begin
       read_value[1:0] = components;
+    end else if (lags_address) begin
+      read_value[2:0] = largest_lag;
     end else if (status_address) begin
       read_value[2:0] = {status_config_refused, status_marker_error, idle};
     end

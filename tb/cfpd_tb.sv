@@ -433,6 +433,7 @@ module cfpd_tb;
       register_shadow[address] = 32'h0;
     end
     register_shadow[COMPONENTS] = 32'h1;
+    register_shadow[LAGS] = 32'(MAX_LAG);
   endfunction
 
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data,
@@ -524,10 +525,23 @@ module cfpd_tb;
   endtask
 
   // Cases
+  string cases_folder = "tests/cases/";
+
   function automatic bench_case load_case(input string name);
-    bench_case loaded = new(name);
+    bench_case loaded = new(name, cases_folder);
 
     if (!loaded.load()) begin
+      fail(loaded.problem);
+      finish_bench();
+    end
+    return loaded;
+  endfunction
+
+  // A case's beats with its outputs at the largest lag M
+  function automatic bench_case load_lag_case(input string name, input int largest_lag);
+    bench_case loaded = load_case(name);
+
+    if (largest_lag != MAX_LAG && !loaded.load_expected($sformatf("%slags/expected_m%0d.hex", cases_folder, largest_lag))) begin
       fail(loaded.problem);
       finish_bench();
     end
@@ -701,7 +715,7 @@ module cfpd_tb;
   task automatic test_config();
     bench_case passthrough = load_case("passthrough");
     bench_case workload = load_case("workload_k2");
-    logic [7:0] unmapped[6] = '{8'h03, 8'h10, 8'h3f, 8'h70, 8'h80, 8'hff};
+    logic [7:0] unmapped[6] = '{8'h04, 8'h10, 8'h3f, 8'h70, 8'h80, 8'hff};
     longint first_beat;
     int stop_beat;
 
@@ -711,6 +725,7 @@ module cfpd_tb;
     reg_check(CONTROL, 32'h0);
     reg_check(COMPONENTS, 32'h1);
     reg_check(STATUS, STATUS_IDLE);
+    reg_check(LAGS, 32'(MAX_LAG));
     for (int word = 0; word < COEFFICIENT_WORDS; word++) begin
       reg_check(COEFFICIENT + 8'(word), 32'h0);
     end
@@ -806,6 +821,112 @@ module cfpd_tb;
     configure(extremes, 1'b1);
     set_enable(1'b1);
     run_case(extremes);
+  endtask
+
+  // Largest lag
+  // The passthrough case runs at every M, which is changed while the engine is
+  // idle between runs. Its uniform and alternating pixels step with M.
+  localparam string LAGS_CASE = "passthrough";
+  localparam real RATE_LIMIT = 820.0;
+
+  task automatic set_largest_lag(input int largest_lag);
+    reg_write(LAGS, 32'(largest_lag));
+    register_shadow[LAGS] = 32'(largest_lag);
+    reg_check(LAGS, 32'(largest_lag));
+  endtask
+
+  task automatic test_lags();
+    bench_case source;
+
+    power_up(800.0);
+    reg_check(LAGS, 32'(MAX_LAG));
+    for (int largest_lag = 1; largest_lag <= MAX_LAG; largest_lag++) begin
+      source = load_lag_case(LAGS_CASE, largest_lag);
+      configure(source);
+      set_largest_lag(largest_lag);
+      reg_check(STATUS, STATUS_IDLE);
+      set_enable(1'b1);
+      run_case(source);
+      $display("M = %0d: %0.1f cycles a pixel", largest_lag, cycles_per_pixel());
+      if (cycles_per_pixel() > RATE_LIMIT) begin
+        fail($sformatf("%0.1f cycles a pixel at M = %0d, limit %0.1f", cycles_per_pixel(), largest_lag, RATE_LIMIT));
+      end
+      stop_engine();
+    end
+    reg_check(STATUS, STATUS_IDLE);
+    reg_check(COMPONENTS, 32'h1);
+  endtask
+
+  // LAGS as a register: refused values, the lock, unused bits and both resets
+  task automatic test_lags_config();
+    bench_case at_six = load_lag_case(LAGS_CASE, MAX_LAG);
+    bench_case at_four = load_lag_case(LAGS_CASE, 4);
+    bench_case at_one = load_lag_case(LAGS_CASE, 1);
+    logic [31:0] refused[4] = '{32'h0, 32'h7, 32'hffff_fff8, 32'h0000_000f};
+
+    power_up(800.0);
+    reg_check(LAGS, 32'(MAX_LAG));
+
+    // values 0 and 7 in bits 2:0
+    foreach (refused[index]) begin
+      reg_write(LAGS, refused[index], CODE_REFUSED);
+      reg_check(LAGS, 32'(MAX_LAG));
+      reg_check(STATUS, STATUS_IDLE | STATUS_CONFIG_REFUSED);
+      reg_write(STATUS, STATUS_CONFIG_REFUSED);
+    end
+
+    // unused bits, and no effect on the neighbouring registers
+    reg_write(LAGS, 32'h0000_000b);
+    reg_check(LAGS, 32'h3);
+    reg_write(LAGS, 32'hffff_fffa);
+    reg_check(LAGS, 32'h2);
+    reg_check(STATUS, STATUS_IDLE);
+    reg_check(COMPONENTS, 32'h1);
+    reg_write(COMPONENTS, 32'h3);
+    reg_check(LAGS, 32'h2);
+    reg_write(COMPONENTS, 32'h1);
+
+    // locked while a tile runs, and while the last output is held back
+    set_largest_lag(4);
+    set_enable(1'b1);
+    measure_start();
+    expect_outputs(at_four, 0, at_four.expected.size());
+    offer_beats(at_four, 0, at_four.beats.size());
+    wait_outputs_checked(1);
+    reg_write(LAGS, 32'h2, CODE_REFUSED);
+    reg_check(LAGS, 32'h4);
+    reg_check(STATUS, STATUS_CONFIG_REFUSED, STATUS_IDLE | STATUS_CONFIG_REFUSED);
+    reg_write(STATUS, STATUS_CONFIG_REFUSED);
+    wait_stream_done();
+    set_enable(1'b0);
+    wait_outputs_checked(at_four.expected.size() - 1);
+    ready_hold = 1'b1;
+    reg_write(LAGS, 32'h1, CODE_REFUSED);
+    reg_check(LAGS, 32'h4);
+    reg_check(STATUS, STATUS_CONFIG_REFUSED, STATUS_IDLE | STATUS_CONFIG_REFUSED);
+    ready_hold = 1'b0;
+    wait_outputs();
+    wait_idle();
+    reg_write(STATUS, STATUS_CONFIG_REFUSED);
+
+    // taken again once idle
+    set_largest_lag(1);
+    set_enable(1'b1);
+    check_first_tile(at_one);
+    stop_engine();
+
+    // ring_rst_n keeps M and rst_n sets it back to 6
+    assert_ring_reset();
+    release_ring_reset();
+    reg_check(LAGS, 32'h1);
+    assert_main_reset();
+    release_main_reset();
+    shadow_reset();
+    reg_check(LAGS, 32'(MAX_LAG));
+    set_enable(1'b1);
+    check_first_tile(at_six);
+    stop_engine();
+    reg_check(STATUS, STATUS_IDLE);
   endtask
 
   // Handshake sweeps
@@ -1226,6 +1347,10 @@ module cfpd_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("cases=%s", cases_folder) && cases_folder.len() > 0
+        && cases_folder.getc(cases_folder.len() - 1) != "/") begin
+      cases_folder = {cases_folder, "/"};
+    end
     void'($urandom(seed));
     shadow_reset();
 
@@ -1248,6 +1373,8 @@ module cfpd_tb;
       "ring_reset": test_ring_reset();
       "main_reset": test_main_reset();
       "resets": test_resets();
+      "lags": test_lags();
+      "lags_config": test_lags_config();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -7,6 +7,7 @@ package cfpd_tb_pkg;
   localparam logic [7:0] CONTROL = 8'h00;
   localparam logic [7:0] COMPONENTS = 8'h01;
   localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] LAGS = 8'h03;
   localparam logic [7:0] COEFFICIENT = 8'h40;
   localparam int COEFFICIENT_WORDS = 48;
 
@@ -22,6 +23,7 @@ package cfpd_tb_pkg;
 
   localparam int TILE_BEATS = 1024;
   localparam int TILE_PIXELS = 4;
+  localparam int MAX_LAG = 6;
 
   // One hex word a line, as the reference model writes them
   function automatic bit read_words(input string path, output logic [63:0] words[$]);
@@ -45,23 +47,22 @@ package cfpd_tb_pkg;
 
   class bench_case;
     string name;
+    string folder;
     string problem;
     int components;
     logic [31:0] coefficient[COEFFICIENT_WORDS];
     logic [49:0] beats[$];
     logic [31:0] expected[$];
 
-    function new(string name);
+    function new(string name, string cases);
       this.name = name;
+      folder = {cases, name, "/"};
     endfunction
 
     function bit load();
-      string folder;
       logic [63:0] words[$];
       int beat_count;
       int output_count;
-
-      folder = {"tests/cases/", name, "/"};
 
       if (!read_words({folder, "count.hex"}, words) || words.size() != 2) begin
         problem = {folder, "count.hex is missing or not two lines"};
@@ -97,6 +98,20 @@ package cfpd_tb_pkg;
         expected.push_back(words[index][31:0]);
       end
 
+      return 1'b1;
+    endfunction
+
+    // Outputs of the same beats with another configuration, from another file
+    function bit load_expected(string path);
+      logic [63:0] words[$];
+
+      if (!read_words(path, words) || words.size() != expected.size()) begin
+        problem = $sformatf("%s is missing or does not hold the %0d outputs of %s", path, expected.size(), name);
+        return 1'b0;
+      end
+      foreach (words[index]) begin
+        expected[index] = words[index][31:0];
+      end
       return 1'b1;
     endfunction
   endclass
