@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/cfpd_lags.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-main test-model signoff-ci signoff-early signoff check-timing check-timing-bad
+.PHONY: ci ci-main test-model signoff-ci signoff-early signoff idle-power check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
@@ -27,15 +27,18 @@ ci-main:
 ci: test-model signoff-ci ci-main
 
 # Whole sign-off of release 1.1: the 1.0 databases of both revisions, both changed layouts to GDS and views, the sign-off
-# command on each changed layout, then the project's own checks on each. Every step runs, and the target fails at the
-# end if any of them failed.
+# command on each changed layout, its idle power, then the project's own checks on each. Every step runs, and the
+# target fails at the end if any of them failed.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, for runs whose layouts are to be the reference.
 SIGNOFF_FLAGS ?=
+IDLE_FLAGS = $(filter --record,$(SIGNOFF_FLAGS))
 own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
 signoff: lags-views lags-picture lags-synth
 	@failed=0; \
 	for name in cfpd_lags cfpd_eco_lags; do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \
+		signoff run signoff/$${name}_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/$${name}_idle \
+			|| { echo "FAILED: idle power of $$name"; failed=1; }; \
 		$(call own_check,-k $$name-own-checks); \
 		$(call own_check,$$name-check-timing); \
 	done; \
@@ -45,6 +48,11 @@ signoff: lags-views lags-picture lags-synth
 	$(call own_check,check-scan-bad SCAN_NETLIST=$(LAGS_BASE)/netlist/final.v CHECKS_BUILD=$(LAGS_BASE)/checks); \
 	if [ $$failed = 0 ]; then echo "make signoff: both release 1.1 layouts and every own check passed"; \
 	else echo "make signoff: FAILED"; exit 1; fi
+
+# Idle power of both layouts alone, on the layouts as they stand
+idle-power:
+	@for name in cfpd_lags cfpd_eco_lags; do \
+		signoff run signoff/$${name}_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/$${name}_idle || exit 1; done
 
 # The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
 SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd_lags/timing

@@ -369,6 +369,12 @@ A single lost round a pixel gives 828 and fails it. A tile takes 1,024 beats at
 ingest against 3,248 cycles in the lanes, so samples are held off most of the
 time.
 
+The same run gives the windows over which power is measured. It prints
+``FIGURE sustained_from_ns`` and ``FIGURE sustained_to_ns`` at the first and the
+last coherence output, and ``FIGURE idle_from_ns`` and ``FIGURE idle_to_ns``
+around the configuration that precedes the enable write, during which both
+clocks run and ``enable`` is clear.
+
 Clocks, resets and modes
 ------------------------
 

@@ -215,6 +215,8 @@ module cfpd_tb;
   bit          ready_hold = 1'b0;
   longint      first_output_cycle = 0;
   longint      last_output_cycle = 0;
+  realtime     first_output_at = 0;
+  realtime     last_output_at = 0;
   int          measured_outputs = 0;
 
   function automatic void check_output(input logic [31:0] seen);
@@ -223,8 +225,10 @@ module cfpd_tb;
     outputs_taken++;
     if (measured_outputs == 0) begin
       first_output_cycle = cycle;
+      first_output_at = $realtime;
     end
     last_output_cycle = cycle;
+    last_output_at = $realtime;
     measured_outputs++;
 
     if (expected_outputs.size() == 0) begin
@@ -633,14 +637,27 @@ module cfpd_tb;
   endtask
 
   // Sustained workload and the other component counts
-  task automatic test_throughput(input string case_name, input string figure, input real limit);
+  // The workload also gives the windows for power. The engine is idle while
+  // it is configured, and sustained from its first output to its last.
+  task automatic test_throughput(input string case_name, input string figure, input real limit,
+                                 input bit power_windows = 1'b0);
     bench_case source = load_case(case_name);
+    realtime   idle_from;
+    realtime   idle_to;
 
     power_up(800.0);
+    idle_from = $realtime;
     configure(source);
+    idle_to = $realtime;
     set_enable(1'b1);
     run_case(source);
     $display("FIGURE %s %0.1f", figure, cycles_per_pixel());
+    if (power_windows) begin
+      $display("FIGURE sustained_from_ns %0.3f", first_output_at);
+      $display("FIGURE sustained_to_ns %0.3f", last_output_at);
+      $display("FIGURE idle_from_ns %0.3f", idle_from);
+      $display("FIGURE idle_to_ns %0.3f", idle_to);
+    end
     if (cycles_per_pixel() > limit) begin
       fail($sformatf("%0.1f cycles a pixel, limit %0.1f", cycles_per_pixel(), limit));
     end
@@ -1363,7 +1380,7 @@ module cfpd_tb;
     join_none
 
     case (test_name)
-      "workload": test_throughput("workload_k2", "cycles_per_pixel", 820.0);
+      "workload": test_throughput("workload_k2", "cycles_per_pixel", 820.0, 1'b1);
       "k1": test_throughput("k1", "cycles_per_pixel_k1", 820.0);
       "k3": test_throughput("k3", "cycles_per_pixel_k3", 1100.0);
       "backpressure": test_backpressure();
