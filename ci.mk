@@ -22,7 +22,8 @@ signoff-early: $(B)/placed.odb
 MAIN_BUILD = build/main
 ci-main:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan \
-		check-scan-bad check-equiv FLOW_SOURCES=. FLOW_BUILD=$(MAIN_BUILD) SIGNOFF_OUT=$(MAIN_BUILD)/signoff
+		check-scan-bad check-equiv check-equiv-bad FLOW_SOURCES=. FLOW_BUILD=$(MAIN_BUILD) \
+		CHECKS_BUILD=$(MAIN_BUILD)/checks SIGNOFF_OUT=$(MAIN_BUILD)/signoff
 
 ci: test-model signoff-ci ci-main
 
