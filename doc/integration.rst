@@ -75,8 +75,8 @@ estimates. The constraints derate the SRAMs by 10% in the layouts' own timing,
 and the views leave that derate out with the others.
 
 The SRAM macros have Liberty data at tt, 1.8 V and 25 C only, and the
-constraints derate them by just 10%. We therefore also timed every path into
-and out of the macros with derates from the kit's flip-flops: 2.089 on the
+constraints derate them by just 10%. Every path into and out of the macros
+was therefore also timed with derates from the kit's flip-flops: 2.089 on the
 read delay at ss, 0.619 at ff, and the macro's setup and hold times grown by
 0.167 ns at ss and 0.028 ns at ff. The worst slacks were +3.831 ns on the read
 data at ss and +0.107 ns hold into the macros at ff, the same in both 1.0

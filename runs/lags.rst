@@ -14,9 +14,9 @@ The changed cone
 Two changes of the RTL reach the layout. The register block gains LAGS, its
 decode, the refusal of 0 and 7, the read-back and the new answers at 0x03. The
 normalizer's coherence sum holds while the averages of lags above M go by,
-which in the RTL is one more term in the enable of its clock gate. We wrote the
-logic that joins the 1.0 registers to the new behaviour as a small module
-(``eco/lags/cfpd_lags_patch.sv``) and synthesized it with the cells and rules
+which in the RTL is one more term in the enable of its clock gate. The logic
+that joins the 1.0 registers to the new behaviour is a small module
+(``eco/lags/cfpd_lags_patch.sv``), synthesized with the cells and rules
 of the 1.0 netlist. Synthesis of the 1.0 design had spread ``idle`` over
 several nets inside the register block, so the module forms it again from the
 busy flags of the units. The edit (``eco/lags/patch.tcl``) finds every

@@ -43,7 +43,7 @@ The early sign-off check (``--early`` on the placed DEF) passed lock, sdc,
 constrained, exceptions and taps. The placed timing is within the 0.6 ns bar
 for this stage, so no RTL change was made for it. The layout shows the
 correlation array and normalizer settling by the filtered SRAMs' south pins
-rather than in the east column that the plan drew. We kept the placer's
-result because the data flow pulls them there. Paths that are tight after
+rather than in the east column that the plan drew. The placer's result was
+kept because the data flow pulls them there. Paths that are tight after
 the clock tree (ensemble read data to the projector across the band, the
 coefficient select) are followed in the next run.

@@ -8,9 +8,9 @@ and detailed routing, repair on the routed database, fill and the GDS merge
 The first clock tree had an insertion delay of 5.5 ns on ``clk`` with 18
 levels. The clock pins sat at the south-east corner, about 5.3 mm of wire from
 the farthest sink, and the tree used only clkbuf_16 stages at 0.3 to 0.45 ns
-each at the slow corner. We moved ``clk`` and ``ring_clk`` to the 40 um gap
-between the middle SRAMs of the south row and gave the tree builder inverters
-and buffers of drives 2 to 16. The skew bound, slew aim and clustering changed
+each at the slow corner. ``clk`` and ``ring_clk`` were moved to the 40 um gap
+between the middle SRAMs of the south row, and the tree builder was given
+inverters and buffers of drives 2 to 16. The skew bound, slew aim and clustering changed
 nothing. The same tree now has::
 
     [INFO CTS-0901]  Latency 3138.8 - 3316.3 ps, skew 177.5 ps, largest slew at a register 169.6 ps

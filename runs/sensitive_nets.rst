@@ -40,7 +40,7 @@ harmless if it settles before the setup window, which the setup and hold checks
 at ss and ff already cover. The remaining risk is crosstalk delay. The load
 sets about half of an edge's 20 to 80% slew (0.69 RC against 1.39 RC), and a
 neighbour switching the other way with a faster edge adds up to twice Cc
-(Miller factor 3), so we take the extra delay as the ratio times the slew at
+(Miller factor 3), so the extra delay is taken as the ratio times the slew at
 the pin. It must fit in the pin's setup slack at ss and, as a speed-up, in its
 hold slack at ff.
 

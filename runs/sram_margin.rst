@@ -36,8 +36,8 @@ the smaller slews take that edge.
      - 1.801 to 2.554
      - 0.496 to 0.816
 
-We take the largest ss/tt ratio of clock to Q, 2.089 (dfxtp_1 rising, at the
-smallest slew and load), as the late SRAM derate at ss, and the smallest ff/tt
+The largest ss/tt ratio of clock to Q, 2.089 (dfxtp_1 rising, at the
+smallest slew and load), serves as the late SRAM derate at ss, and the smallest ff/tt
 ratio, 0.619 (the same point), as the early SRAM derate at ff. They act on the
 only delay arc of the macro, ``clk0`` to ``dout0``. A derate does not scale
 timing checks, so the SRAM's setup time of 0.103 ns is scaled by the largest

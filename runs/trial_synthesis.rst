@@ -2,7 +2,7 @@ Trial synthesis: choosing LANES
 ===============================
 
 The lane count is the block's sizing parameter, and the planned size is 38,000
-cells. We synthesized the whole RTL of commit ``cdbcc95`` at the slow corner
+cells. The whole RTL of commit ``cdbcc95`` was synthesized at the slow corner
 (ss, 100 C, 1.60 V) with the functional constraints, once for each lane count
 that meets the throughput limit, with the projector units, window slots and
 converters of the specification's sizing table.
