@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/cfpd_lags.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-main test-model signoff-ci signoff-early signoff idle-power check-layouts check-layouts-bad layout-digests check-timing check-timing-bad
+.PHONY: ci ci-main test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-layouts check-layouts-bad layout-digests check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
@@ -55,6 +55,35 @@ signoff: lags-views lags-picture lags-synth
 idle-power:
 	@for name in cfpd_lags cfpd_eco_lags; do \
 		signoff run signoff/$${name}_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/$${name}_idle || exit 1; done
+
+# Tables of the sustained and idle power of both layouts for runs/power.rst, from the sign-off outputs
+POWER_TABLES = runs/power
+power-tables:
+	@mkdir -p $(POWER_TABLES)
+	@for name in cfpd_lags:$(LAGS_BASE) cfpd_eco_lags:$(LAGS_ECO); do \
+		layout=$${name%%:*}; folder=$${name#*:}; \
+		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$layout $$folder/netlist/final.v \
+			$(POWER_TABLES)/$${layout}_sustained.rst --from-figure sustained_from_ns --to-figure sustained_to_ns \
+			--threads $(THREADS) || exit 1; \
+		if grep -q "could not be read" $(POWER_TABLES)/$${layout}_sustained.rst; then \
+			echo "power-tables: FAILED, no slack bins for $$layout"; exit 1; fi; \
+		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$${layout}_idle $$folder/netlist/final.v \
+			$(POWER_TABLES)/$${layout}_idle.rst --from-figure idle_from_ns --to-figure idle_to_ns --brief || exit 1; \
+	done
+
+# The tables must refuse a power table with a line that they cannot read
+power-tables-bad:
+	@rm -rf build/power/bad && mkdir -p build/power/bad/power build/power/bad/activity
+	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/report.json build/power/bad/
+	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/activity/activity.tcl $(SIGNOFF_OUT)/cfpd_lags_idle/activity/run.log build/power/bad/activity/
+	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/power/macro0.lib build/power/bad/power/
+	@sed '100s/\t[^\t]*$$/\tunknown/' $(SIGNOFF_OUT)/cfpd_lags_idle/power/instances.tsv > build/power/bad/power/instances.tsv
+	@if python3 scripts/power_breakdown.py build/power/bad $(LAGS_BASE)/netlist/final.v build/power/bad.rst --brief \
+		--from-figure idle_from_ns --to-figure idle_to_ns > build/power/bad.txt 2>&1; then \
+		echo "power-tables-bad: FAILED, the broken line passed"; exit 1; fi
+	@grep -q "instances.tsv.*100" build/power/bad.txt || { cat build/power/bad.txt; \
+		echo "power-tables-bad: FAILED, the broken line was not named"; exit 1; }
+	@echo "power-tables-bad: the tables refused the broken line"
 
 # Layouts against their recorded digests, which leave out the dates of the GDS records and the DEF comments
 LAYOUT_FILES = $(foreach folder,$(B) $(ECO) $(LAGS_BASE) $(LAGS_ECO),$(folder)/final/$(TOP).gds $(folder)/final.def)

@@ -167,8 +167,8 @@ Release 1.1: the LAGS register
 The change that makes the largest lag a register field was reviewed before
 design work by one reviewer who had only the specification, the interface and
 the change. The rows below are that review's findings. Bench runs are those of
-the changed sources (``build/lags/design.json``), and the sign-off runs are
-those of the release 1.1 layouts in the runs table.
+the changed sources, which the main tree holds from release 1.2, and the
+sign-off runs are those of the release 1.1 layouts in the runs table.
 
 .. list-table::
    :header-rows: 1

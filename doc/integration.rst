@@ -293,6 +293,48 @@ running east to west across the whole die, and the pins are those straps. The
 chip grid should join them at both ends. The IR-drop figure of the sign-off run
 assumes those feed points, and adds 5 mW for each SRAM to its own power.
 
+Power
+-----
+
+The figures below are those of the release 1.1 layouts at tt, 1.80 V and 25 C,
+from the sign-off command's power check on the routed netlist with extracted
+parasitics and the activity of the bench's workload (K = 2, ``coh_ready``
+high). Sustained power is taken from the first to the last coherence output,
+while the engine turns out one pixel every 812 cycles. Idle power is taken
+while both clocks run with ``enable`` clear and the configuration is written
+through the ring. Both layouts give the same figures within 0.1 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - SRAMs (Liberty)
+     - logic and clock trees
+     - block (Liberty estimate)
+     - with 5 mW for each SRAM
+     - IR drop, worst rail
+   * - sustained imaging
+     - 22.8 mW
+     - 54.8 mW
+     - 77.6 mW
+     - 127.6 mW
+     - 0.409% (7.4 mV)
+   * - idle, clocks running
+     - 22.8 mW
+     - 24.1 mW
+     - 46.9 mW
+     - 96.9 mW
+     - 0.333% (6.0 mV)
+
+The SRAM Liberty is typical only, and charges every clock edge alike whether
+the macro is selected or not. Since the SRAM clocks are not gated, each macro
+draws 2.28 mW whenever ``clk`` runs, which is why the SRAM share is the same
+in both states (29% of the sustained estimate). The chip plan's 5 mW for each
+SRAM is an allowance for the supply grid, not a measured figure, so the IR-drop
+column includes it. The IR limit is 3% per rail. The breakdown by unit and kind,
+and the plan to recover power, are in the run record "Power of the release 1.1
+layouts".
+
 Clocks, resets and test
 -----------------------
 
@@ -353,8 +395,7 @@ Release 1.1 adds the LAGS register (address 0x03, rw, locked while the engine
 is not idle, reset value 6). Bits 2:0 hold the largest lag M, 1 to 6, and the
 coherence value sums the lag averages of lags 1 to M. With M = 6 every output
 equals that of release 1.0, and the cycles a pixel do not change. "Interface of
-the coherence engine" in the changed sources (``build/lags/src/doc/``) gives
-the full register map.
+the coherence engine" gives the full register map.
 
 .. list-table::
    :header-rows: 1

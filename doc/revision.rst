@@ -76,7 +76,9 @@ moves. ``make eco-views`` builds the base if needed, runs these stages and
 writes the revision's views. ``make eco-count`` prints the change count by
 kind, ``make eco-check`` holds the pins to the settings and the base, and
 ``make eco-equiv`` proves the revision's netlist equal to the base's and to
-the RTL. ``make signoff-1.0`` builds and signs off both revisions.
+the RTL. Release 1.0 of both revisions signs off from its own commit
+(``bd8ea2b``), and later commits rebuild the same two layouts from the 1.0 RTL
+that make derives for them.
 
 Release 1.1
 -----------

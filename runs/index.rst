@@ -188,3 +188,23 @@ use ideal clocks.
      - 0
      - 48.9%; 62 cells added in each
      - release.rst
+   * - sign-off 8, ``cfpd_lags``
+     - ``b7cc716``
+     - recording run, PASS, power over the sustained window; idle run 8 beside it; own checks pass
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 127.6 mW sustained, 96.9 mW idle (50 mW adder in each)
+     - power.rst
+   * - sign-off 9, ``cfpd_eco_lags``
+     - ``b7cc716``
+     - recording run, PASS, power over the sustained window; idle run 9 beside it; own checks pass
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 127.6 mW sustained, 96.9 mW idle (50 mW adder in each)
+     - power.rst

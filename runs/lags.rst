@@ -5,8 +5,8 @@ Release 1.1 makes the largest lag of the coherence sum a register field (LAGS
 at 0x03, reset value 6). The 1.0 layouts of both revisions are signed off and
 frozen, so the change went in as a script on each routed database:
 ``cfpd_lags`` from ``cfpd`` and ``cfpd_eco_lags`` from ``cfpd_eco``. The
-changed sources are ``eco/lags.patch``, which make applies to a copy in
-``build/lags/src``.
+changed sources are ``eco/lags.patch``, which make applied to a copy in
+``build/lags/src`` until release 1.2 made them the main sources.
 
 The changed cone
 ----------------

@@ -39,6 +39,10 @@ cfpd_eco,wire_length_um,3.12553e+06
 cfpd_eco_lags,bench_cycles_per_pixel,811.9
 cfpd_eco_lags,bench_cycles_per_pixel_k1,811.6
 cfpd_eco_lags,bench_cycles_per_pixel_k3,1050.3
+cfpd_eco_lags,bench_idle_from_ns,878
+cfpd_eco_lags,bench_idle_to_ns,407623
+cfpd_eco_lags,bench_sustained_from_ns,448465
+cfpd_eco_lags,bench_sustained_to_ns,676201
 cfpd_eco_lags,cell_area_um2,655256
 cfpd_eco_lags,core_area_um2,7.30892e+06
 cfpd_eco_lags,core_aspect,1.49832
@@ -50,14 +54,19 @@ cfpd_eco_lags,exceptions,20
 cfpd_eco_lags,hold_slack_ns,0.097705
 cfpd_eco_lags,max_delays_ns,186.385
 cfpd_eco_lags,period_ns,12.195
-cfpd_eco_lags,power_mw,108.158
+cfpd_eco_lags,power_mw,127.633
 cfpd_eco_lags,setup_slack_ns,0.992239
 cfpd_eco_lags,synth_cells,42862
 cfpd_eco_lags,timed_endpoints,56797
 cfpd_eco_lags,wire_length_um,3.14761e+06
+cfpd_eco_lags_idle,power_mw,96.946
 cfpd_lags,bench_cycles_per_pixel,811.9
 cfpd_lags,bench_cycles_per_pixel_k1,811.6
 cfpd_lags,bench_cycles_per_pixel_k3,1050.3
+cfpd_lags,bench_idle_from_ns,878
+cfpd_lags,bench_idle_to_ns,407623
+cfpd_lags,bench_sustained_from_ns,448465
+cfpd_lags,bench_sustained_to_ns,676201
 cfpd_lags,cell_area_um2,655006
 cfpd_lags,core_area_um2,7.30892e+06
 cfpd_lags,core_aspect,1.49832
@@ -69,8 +78,9 @@ cfpd_lags,exceptions,20
 cfpd_lags,hold_slack_ns,0.097705
 cfpd_lags,max_delays_ns,186.385
 cfpd_lags,period_ns,12.195
-cfpd_lags,power_mw,108.158
+cfpd_lags,power_mw,127.632
 cfpd_lags,setup_slack_ns,0.992239
 cfpd_lags,synth_cells,42862
 cfpd_lags,timed_endpoints,56797
 cfpd_lags,wire_length_um,3.13722e+06
+cfpd_lags_idle,power_mw,96.946

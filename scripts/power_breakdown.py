@@ -895,7 +895,7 @@ class Run:
 
     def __init__(self, arguments):
         self.folder = os.path.abspath(arguments.folder)
-        self.scratch = os.path.join(SCRATCH, os.path.basename(self.folder.rstrip("/")))
+        self.scratch = os.path.abspath(os.path.join(SCRATCH, os.path.basename(self.folder.rstrip("/"))))
         os.makedirs(self.scratch, exist_ok=True)
         pdk = os.environ.get("PDK_ROOT")
         if not pdk:

@@ -1,0 +1,166 @@
+Power of the release 1.1 layouts
+================================
+
+Until release 1.1 the power check of sign-off took the whole ``test=workload``
+run, 684.8 us, of which the configuration through the ring takes 407 us with the
+engine idle and the 24 pixels about 228 us. Its 108.2 mW was therefore a blend of
+idle and imaging power, and it held the chip plan's 5 mW for each SRAM on top of
+the macros' own Liberty power. The bench now prints the two windows (specification,
+section "Throughput"), and the two release 1.1 configurations measure power over the sustained window. Two further
+configurations, ``cfpd_lags_idle`` and ``cfpd_eco_lags_idle``, run the power
+and IR checks alone over the idle window. The layouts are those of release 1.1,
+unchanged.
+
+Every figure below is at tt, 1.80 V and 25 C, on the routed netlist with its
+extracted parasitics and the activity of the final netlist's workload run. The
+tables come from ``scripts/power_breakdown.py`` on the sign-off output of each
+run (``make power-tables``), and glitches are not counted. The script stops on
+any line that it cannot read (``make power-tables-bad`` plants one), on a
+netlist that does not match the power table, and on a sum more than 0.5% away
+from the reported power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - from (ns)
+     - to (ns)
+     - ``cfpd_lags``
+     - ``cfpd_eco_lags``
+   * - whole run, release 1.1 (sign-offs 6 and 7)
+     - 0
+     - 684,763
+     - 108.2 mW
+     - 108.2 mW
+   * - sustained imaging (sign-offs 8 and 9)
+     - 448,465
+     - 676,201
+     - 127.6 mW
+     - 127.6 mW
+   * - idle, clocks running (idle runs 8 and 9)
+     - 878
+     - 407,623
+     - 96.9 mW
+     - 96.9 mW
+
+Each of these totals holds 50 mW of the plan's adder. Without it the block's own
+estimate is 77.6 mW sustained and 46.9 mW idle, of which the ten SRAMs take
+22.8 mW in both. IR drop at the sustained power, adder included, is 0.409%
+(7.37 mV) on the worst rail of ``cfpd_lags`` against the 3% limit, fed at the
+ends of the met5 straps, and the same on ``cfpd_eco_lags``. Idle, the drop is 0.333% (6.00 mV) on
+both.
+
+Sustained power
+---------------
+
+The workload runs K = 2 with ``coh_ready`` high and gives one pixel every 812
+cycles. In the sustained window the projector (22.7 mW with its share of the
+repair buffers) and the ensemble buffer with its eight SRAMs (21.1 mW) lead,
+followed by the correlation array (12.7 mW) and the clock trees (12.5 mW).
+The SRAMs draw the same in the sustained and the idle window, because the SRAM
+Liberty charges 27.6 pJ on every ``clk0`` cycle whether ``csb0`` is low or high,
+and the SRAM clocks are not gated. In the window the ensemble SRAMs are accessed
+on 11 to 14% of their clock edges and the filtered SRAMs on 60 to 63%.
+
+.. include:: power/cfpd_lags_sustained.rst
+
+The revision's tables are in ``runs/power/cfpd_eco_lags_sustained.rst``.
+They differ from the base's only by the revision's 50 more cells at the
+coherence port (34 ``eco_port`` buffers and 16 repair buffers), which draw
+under 0.01 mW together, so both layouts give 127.6 mW and 96.9 mW.
+
+Idle power
+----------
+
+With ``enable`` clear nothing is accessed, and the combinational logic draws
+0.5 mW. What remains is clocked: the SRAMs (22.8 mW), the flip-flops' clock pins
+(12.3 mW) and the clock trees (10.7 mW, of which 9.4 mW are the ungated part).
+
+.. include:: power/cfpd_lags_idle.rst
+
+Recovery plan
+-------------
+
+No design change is made in this release. The causes below are ranked by their
+estimated saving in the sustained window, from the tables above. Each estimate
+leaves out the power of what the change adds (about 2.6 uW for each clock gate,
+from the 297 gates of the layout), and the first two also save power when idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 14 56
+
+   * - rank
+     - cause
+     - estimated saving
+     - cost
+   * - 1
+     - The SRAM clocks run on every cycle, and each edge costs as much as an
+       access. 144,547 of 186,730 edges in the window carry no access.
+     - 17.5 mW sustained (22.6% of the estimate), 22.6 mW idle
+     - One clock gate with a test enable for each SRAM (ten cells), enabled by
+       the wrapper's request register, so the gate passes exactly the edges on
+       which ``csb0`` is low. The gate adds its delay to the SRAM clock, which
+       moves the read data later and takes that from the read path's margin
+       (+3.831 ns with the derates of the run record "SRAM paths with derates
+       from the kit's flip-flops"), so the SRAM clock pins must be balanced
+       again. The clock tree changes, so this is a new implementation or an
+       ECO without a frozen clock tree. Scan is unaffected, since the gates
+       open in shift mode. The bench must also assert that no SRAM edge with
+       ``csb0`` low is suppressed, and the SRAM model must hold ``dout0``
+       between clocked edges, as the macro does.
+   * - 2
+     - 1,515 flip-flops in 34 groups sit under no clock gate although their
+       outputs change on fewer than a quarter of the clock edges (the
+       normalizer's 257, the correlator's 115 and the ingest wrappers' 61
+       each, among others).
+     - 6.7 mW sustained; idle, with the projector units' registers gated
+       as well, up to 14.8 mW
+     - Load enables in the RTL of those registers, so that synthesis gives each
+       enable group a clock gate, about 34 gates and their enable logic. The
+       tree builder balances gated branches against free ones only coarsely,
+       so skew must be met again, and each gate's enable path must meet setup
+       at ss. The registers stay in
+       their chains. The bench, coverage and mutants run again, and the
+       equivalence proof covers the gated registers as it does today. This is
+       a new implementation from the changed RTL.
+   * - 3
+     - Repair buffers on paths with slack to spare: 8,376 ``rebuffer`` cells
+       take 7.09 mW, and 4,665 of them (3.68 mW) sit on paths with more than
+       4 ns of setup slack at ss, 1,981 more (1.84 mW) at 2 to 4 ns.
+     - 1.8 to 3.7 mW
+     - A repair pass that removes or downsizes buffers where slack allows
+       (power recovery in the layout tool's timing repair), then detailed
+       placement and routing again, so the worst setup slack (+0.992 ns today)
+       and the slew and capacitance limits must be met again. Many of these
+       buffers may have been placed for slew or fanout rather than timing,
+       which only such a pass can show, so the lower figure is the likelier.
+       No RTL or scan change. A new implementation, or an ECO with the
+       placement unfrozen.
+   * - 4
+     - The clock trees draw 12.5 mW, 9.4 mW of it in the ungated part, and
+       52% of the buffers' switching power is in the wires. 628 leaf buffers
+       drive 9 to 16 clock pins each and take 4.77 mW.
+     - about 1 to 2 mW (an estimate, not derived from the tables)
+     - Larger leaf clusters and fewer, shorter branches in the tree builder's
+       settings, after the gating of ranks 1 and 2 has taken its leaves out.
+       Skew and clock slew must be met again at both corners. Part of this
+       saving overlaps rank 2, whose figure already counts the leaf buffers'
+       share of the registers that it gates.
+
+Ranks 1 and 2 together would take the sustained estimate from 77.6 mW to about
+53 mW, and the idle estimate from 46.9 mW to between 10 and 18 mW, depending on
+how many of the projector's registers get an enable. The plan's 5 mW for
+each SRAM is an allowance for the supply grid, so it stays in the IR check and
+is not part of any saving. The next release carries out the plan against a
+power goal.
+
+What was not checked
+--------------------
+
+The SRAM Liberty is typical only, so the SRAM figures are estimates, and the
+power of an SRAM edge without access rests on that Liberty alone. Glitch power
+is left out, since the activity comes from a simulation without cell delays.
+The savings are estimates from one window of one workload, and the costs in
+timing and area are judged from this layout's reports, not from a trial
+implementation.
