@@ -98,7 +98,8 @@ from the 297 gates of the layout), and the first two also save power when idle.
      - The SRAM clocks run on every cycle, and each edge costs as much as an
        access. 144,547 of 186,730 edges in the window carry no access.
      - 17.5 mW sustained (22.6% of the estimate), 22.6 mW idle
-     - One clock gate with a test enable for each SRAM (ten cells), enabled by
+     - One clock gate with a test enable for each SRAM (ten cells, about
+       190 um2 as sdlclkp_1), enabled by
        the wrapper's request register, so the gate passes exactly the edges on
        which ``csb0`` is low. The gate adds its delay to the SRAM clock, which
        moves the read data later and takes that from the read path's margin
@@ -117,7 +118,8 @@ from the 297 gates of the layout), and the first two also save power when idle.
      - 6.7 mW sustained; idle, with the projector units' registers gated
        as well, up to 14.8 mW
      - Load enables in the RTL of those registers, so that synthesis gives each
-       enable group a clock gate, about 34 gates and their enable logic. The
+       enable group a clock gate, about 34 gates (about 640 um2) and their
+       enable logic. The
        tree builder balances gated branches against free ones only coarsely,
        so skew must be met again, and each gate's enable path must meet setup
        at ss. The registers stay in
@@ -163,4 +165,10 @@ power of an SRAM edge without access rests on that Liberty alone. Glitch power
 is left out, since the activity comes from a simulation without cell delays.
 The savings are estimates from one window of one workload, and the costs in
 timing and area are judged from this layout's reports, not from a trial
-implementation.
+implementation. The register estimate of rank 2 is an upper bound: a register
+can load without its output changing, and a module's group can hold registers
+of different load rates. The three projector units change on 25 to 28% of the
+edges in the sustained window, just above the limit of the estimate, and are
+left out of its sustained figure. The nine frame counters of the correlation
+window count on every cycle, idle too, and take about 0.19 mW. The slack bins
+of rank 3 are timed with the typical SRAM Liberty, as sign-off times them.
