@@ -276,3 +276,4 @@ include mutants.mk
 include sram.mk
 include sensitive.mk
 include lags.mk
+include layouts.mk
