@@ -137,6 +137,9 @@ from the 297 gates of the layout), and the first two also save power when idle.
        and the slew and capacitance limits must be met again. Many of these
        buffers may have been placed for slew or fanout rather than timing,
        which only such a pass can show, so the lower figure is the likelier.
+       Gates that repair upsized cannot be told from those synthesized at
+       that size in the netlist, so their share is not estimated. The same
+       pass would size them down where slack allows.
        No RTL or scan change. A new implementation, or an ECO with the
        placement unfrozen.
    * - 4

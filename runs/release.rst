@@ -6,6 +6,32 @@ with an empty build folder. The sign-off command then runs under the release
 bars, which compare the figures with ``runs/signoff.csv`` and allow no open
 item, and every own check runs on each final layout.
 
+Release 1.2
+-----------
+
+Release 1.2 changes no layout. Its release run starts from a clean checkout,
+derives the 1.0 RTL from the main sources, lays out both 1.0 revisions, edits
+them into the two release 1.1 layouts, runs the sign-off command on
+``cfpd_lags`` and ``cfpd_eco_lags`` under the release bars with power over the
+sustained window, the idle power runs and every own check, and holds all four
+layouts to ``runs/layout_digests.txt``.
+
+The first release run, of commit ``71b2d89``, passed everything but one own
+check and ended ``make signoff: FAILED``. The layout digest check listed only
+the base's two files, because its prerequisites were read before the other
+layouts' folders were set, and a clean build does not otherwise write the 1.0
+revision's GDS, which the digests name::
+
+    layouts: build/flow/final/cfpd.gds equals the recorded layout
+    layouts: build/flow/final.def equals the recorded layout
+    layouts: FAILED, build/eco/final/cfpd.gds: missing
+
+The check moved to a file that make reads last (commit ``8d3e28e``). On the
+same clean build it then wrote that GDS and found all eight files equal to
+their digests, and its planted moved point failed as it should.
+
+SECOND_RUN_TEXT
+
 Release 1.1
 -----------
 
