@@ -30,7 +30,7 @@ The check moved to a file that make reads last (commit ``8d3e28e``). On the
 same clean build it then wrote that GDS and found all eight files equal to
 their digests, and its planted moved point failed as it should.
 
-SECOND_RUN_TEXT
+A second release run, of commit ``8d3e28e``, followed on a new clean checkout.
 
 Release 1.1
 -----------
