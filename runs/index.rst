@@ -208,3 +208,23 @@ use ideal clocks.
      - 0
      - 48.9%; 127.6 mW sustained, 96.9 mW idle (50 mW adder in each)
      - power.rst
+   * - release run 1.2, first
+     - ``71b2d89``
+     - make signoff with release bars, PASS for cfpd_lags and cfpd_eco_lags; own checks pass but the layout digests (1.0 revision GDS not built)
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 127.6 mW sustained, 96.9 mW idle
+     - release.rst
+   * - release run 1.2
+     - ``8d3e28e``
+     - make signoff with release bars, PASS for cfpd_lags and cfpd_eco_lags; every own check passes, four layouts match their digests
+     - +0.992
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 127.6 mW sustained, 96.9 mW idle
+     - release.rst

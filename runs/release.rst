@@ -30,7 +30,58 @@ The check moved to a file that make reads last (commit ``8d3e28e``). On the
 same clean build it then wrote that GDS and found all eight files equal to
 their digests, and its planted moved point failed as it should.
 
-A second release run, of commit ``8d3e28e``, followed on a new clean checkout.
+The second release run, of commit ``8d3e28e`` on a new clean checkout, passed
+in 92 minutes and ended ``make signoff: both release 1.1 layouts and every own
+check passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfpd_lags``
+     - ``cfpd_eco_lags``
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 31 passed
+   * - record check against ``runs/signoff.csv``
+     - 25 of 25 within 2%
+     - 25 of 25 within 2%
+   * - power over the sustained window, IR drop
+     - 127.6 mW (77.6 mW without the adder), 0.409%
+     - 127.6 mW (77.6 mW without the adder), 0.409%
+   * - idle power run, IR drop
+     - 96.9 mW (46.9 mW without the adder), 0.333%
+     - 96.9 mW (46.9 mW without the adder), 0.333%
+   * - pin check against the 1.0 layout, and its planted move
+     - passed; move found
+     - passed; move found
+   * - proof against the changed RTL, and its planted changed gate
+     - equivalent; gate found (exit 1)
+     - equivalent; gate found (exit 1)
+   * - four-state reset check, scan shift through all nine chains
+     - passed, passed
+     - passed, passed
+   * - sensitive nets, SRAM margins
+     - every sensitive net protected; SRAM paths met with the derived derates
+     - the same
+   * - flow's timer against sign-off, and its planted gap
+     - within 32 ps; gap found
+     - within 32 ps
+
+All four layouts, the 1.0 base and revision and both release 1.1 layouts,
+matched ``runs/layout_digests.txt``, and the planted moved point was found. The
+digests leave out the dates that the GDS writer stamps in its library and cell
+records, which differ on every build, so the GDS files are byte-identical to
+release 1.1 apart from those dates, and the DEF files apart from comments. The
+verdict lines of the two sign-off runs read::
+
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS cfpd_lags: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS cfpd_eco_lags: 31 passed; not applicable: rebuilt, levels, faults
+
+The idle runs take no release bars, since they run two checks alone, and end
+SIGNOFF PARTIAL with power and ir passed.
 
 Release 1.1
 -----------
