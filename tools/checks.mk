@@ -130,3 +130,19 @@ check-equiv-bad: $(EQUIV_NETLIST) $(NETLIST) $(SRAM_LIB)
 	@test "$$(cat $(EQUIV_BAD)/status 2>/dev/null)" = 1 || { \
 		echo "check-equiv-bad: FAILED, eqcheck ended without a difference"; exit 1; }
 	@echo "check-equiv-bad: the check found the changed gate"
+
+# Locked bench on the RTL with the SRAM clock rule bound into every SRAM wrapper, assertions on. A run passes on exit 0
+# with BENCH PASS as the bench's last line and no error, since the simulator prints its own warnings after the bench.
+# Arguments: RTL sources, plusargs, log
+SRAM_CLOCK_RULE = rtl/checks/sram_clock_rule.sv
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD_NS = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+sram_clock_bench = poppy sim --top $(BENCH_TOP) --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(1) $(SRAM_CLOCK_RULE) \
+	$(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1; \
+	status=$$?; test $$status -eq 0 && test "$$(grep -v '^poppy:' $(3) | tail -n 1)" = "BENCH PASS" \
+	&& ! grep -q '^ERROR' $(3)
+
+# First errors of a bench log
+sram_clock_errors = grep -A1 '^ERROR' $(1) | head -n 6
