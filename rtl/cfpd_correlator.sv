@@ -175,6 +175,7 @@ module cfpd_correlator #(
 
   sram_512x32 #(.DATA_BITS(24)) u_flt0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (buffer_request[0]),
     .write      (buffer_write[0]),
     .address    (buffer_write[0] ? flt_wr_addr : read_address),
@@ -184,6 +185,7 @@ module cfpd_correlator #(
 
   sram_512x32 #(.DATA_BITS(24)) u_flt1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (buffer_request[1]),
     .write      (buffer_write[1]),
     .address    (buffer_write[1] ? flt_wr_addr : read_address),
@@ -193,10 +195,14 @@ module cfpd_correlator #(
 
   // Read tags
   // The tags follow each read for the three cycles of the SRAM wrapper.
+  // The tags, the decoded frame and the read word are clocked only while a
+  // read is under way, and each is used only with its valid bit or a
+  // written slot. The lane wait arrives late, so the enable leaves it out.
   logic [2:0]                   tag_valid;
   logic [2:0][SLOT_BITS-1:0]    tag_slot;
   logic [2:0][3:0]              tag_frame;
   logic [2:0]                   tag_buffer;
+  logic                         read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -206,7 +212,14 @@ module cfpd_correlator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (load_active || tag_valid != '0),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     tag_slot <= {tag_slot[1:0], load_slot};
     tag_frame <= {tag_frame[1:0], load_frame};
     tag_buffer <= {tag_buffer[1:0], read_buffer};
@@ -223,23 +236,23 @@ module cfpd_correlator #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= '0;
-      write_frame <= '0;
       loaded <= '0;
     end else begin
       write_slot <= tag_valid[2] ? SLOTS'(1) << tag_slot[2] : '0;
-      write_frame <= 16'(1) << tag_frame[2];
       if (write_frame[15] && write_slot != '0) begin
         loaded <= loaded + 6'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
+    write_frame <= 16'(1) << tag_frame[2];
     write_data <= read_data[tag_buffer[2]];
   end
 
   // Window
   logic [SLOTS-1:0][23:0] slot_word;
+  logic                   frame_load;
   logic [3:0]             frame_next;
 
   cfpd_window #(.SLOTS(SLOTS)) u_window (
@@ -248,6 +261,7 @@ module cfpd_correlator #(
     .write_slot  (write_slot),
     .write_frame (write_frame),
     .write_data  (write_data),
+    .frame_load  (frame_load),
     .frame_next  (frame_next),
     .slot_word   (slot_word)
   );
@@ -266,9 +280,14 @@ module cfpd_correlator #(
 
   assign stall = |conflict;
 
+  // The frame select moves only at a round start and while frames run, and
+  // a round start always has a sum waiting for lane 0.
+  assign frame_load = frame_valid || lane_enable[0];
+
   cfpd_correlator_schedule #(.LANES(LANES), .SLOTS(SLOTS)) u_schedule (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .commit       (flt_commit),
     .loaded       (loaded),
     .stall        (stall),

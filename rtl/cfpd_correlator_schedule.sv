@@ -11,6 +11,7 @@ module cfpd_correlator_schedule #(
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                commit,
   input  logic [5:0]                          loaded,
@@ -127,12 +128,22 @@ module cfpd_correlator_schedule #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (fill && filled == COUNT_BITS'(lane)) begin
-        next_lower[lane] <= lower_slot;
-        next_upper[lane] <= upper_slot;
-      end
+  // A lane's slots load while it is the next to fill. No round can start
+  // then, because the round is neither full nor the last one, so the
+  // enable needs no part of the start decision.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_next
+    logic slot_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (filled == COUNT_BITS'(lane) && pending != 2'd0),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      next_lower[lane] <= lower_slot;
+      next_upper[lane] <= upper_slot;
     end
   end
 
@@ -158,10 +169,12 @@ module cfpd_correlator_schedule #(
   assign released = next_released;
 
   // Frame counter
+  // The count holds between rounds, so that the window's frame selects and
+  // the lanes' pair selects stay still while the engine is idle.
   always_comb begin
     if (start) begin
       frame_next = 4'd0;
-    end else if (stall) begin
+    end else if (stall || !frame_valid) begin
       frame_next = frame;
     end else begin
       frame_next = frame + 4'd1;

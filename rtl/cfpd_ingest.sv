@@ -241,6 +241,7 @@ module cfpd_ingest (
   // Ensemble buffer
   sram_512x32 #(.DATA_BITS(24)) u_ens0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[0]),
     .write      (ram_write[0]),
     .address    (ram_address[0]),
@@ -250,6 +251,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[1]),
     .write      (ram_write[1]),
     .address    (ram_address[1]),
@@ -259,6 +261,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[2]),
     .write      (ram_write[2]),
     .address    (ram_address[2]),
@@ -268,6 +271,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[3]),
     .write      (ram_write[3]),
     .address    (ram_address[3]),
@@ -277,6 +281,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens4 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[4]),
     .write      (ram_write[4]),
     .address    (ram_address[4]),
@@ -286,6 +291,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens5 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[5]),
     .write      (ram_write[5]),
     .address    (ram_address[5]),
@@ -295,6 +301,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens6 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[6]),
     .write      (ram_write[6]),
     .address    (ram_address[6]),
@@ -304,6 +311,7 @@ module cfpd_ingest (
 
   sram_512x32 #(.DATA_BITS(24)) u_ens7 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .request    (ram_request[7]),
     .write      (ram_write[7]),
     .address    (ram_address[7]),
@@ -314,6 +322,16 @@ module cfpd_ingest (
   // Read data select
   // The select follows each read through the three cycles of the SRAM and
   // then holds, so the data stays until the port's next read like the SRAM's.
+  logic [1:0] port_pending;
+  logic       select_clk;
+
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    (|ens_rd_en || |port_pending),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
   for (genvar port = 0; port < 2; port++) begin : g_read_port
     logic [1:0] read_pending;
     logic [1:0] select_issued;
@@ -328,7 +346,9 @@ module cfpd_ingest (
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign port_pending[port] = |read_pending;
+
+    always_ff @(posedge select_clk) begin
       select_issued <= {read_half, ens_rd_addr[port][9]};
       select_waiting <= select_issued;
       if (read_pending[1]) begin

@@ -78,12 +78,16 @@ module cfpd_lane #(
     end
   end
 
-  // Pipeline clock, stopped while any lane waits
+  // Pipeline clock, stopped while any lane waits and while no frame of
+  // ours is in the pipeline. Every reader of the pipeline's data is
+  // qualified by the frame tokens, and outside a wait the clock stops only
+  // when the tokens are clear and would load zeros again.
   logic pipeline_clk;
+  logic pipeline_active;
 
   clock_gate u_pipeline_gate (
     .clk       (clk),
-    .enable    (!stall || !rst_n),
+    .enable    ((!stall && pipeline_active) || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (pipeline_clk)
   );
@@ -133,6 +137,8 @@ module cfpd_lane #(
   logic product_valid;
   logic product_first;
   logic product_last;
+
+  assign pipeline_active = (frame_valid && enabled) || operand_valid || partial_valid || product_valid;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -301,6 +301,21 @@ module cfpd_normalizer #(
   assign read_element = second_due ? product_upper : head_lower;
 
   // scaling multiplier: operands
+  // Each stage of the multiplier loads only behind an operation, and a stage
+  // loaded without one is never read, since every reader is qualified by the
+  // stage's kind.
+  logic operand_load;
+  logic operand_clk;
+
+  assign operand_load = second_due || average_issue || issue;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_load),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_kind <= OP_NONE;
@@ -315,7 +330,7 @@ module cfpd_normalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     multiplicand <= 30'($signed(head_value));
     factor <= {1'b0, read_scale};
     operand_exponent <= {1'b0, read_exponent};
@@ -343,7 +358,16 @@ module cfpd_normalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (operand_kind != OP_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_low_low <= multiplicand[14:0] * factor[7:0];
     partial_low_high <= multiplicand[14:0] * factor[15:8];
     partial_high_low <= $signed(multiplicand[29:15]) * $signed({1'b0, factor[7:0]});
@@ -373,7 +397,16 @@ module cfpd_normalizer #(
                      + {{8{partial_high_low[22]}}, partial_high_low, 15'd0}
                      + {partial_high_high, 23'd0};
 
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (partial_kind != OP_NONE),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product <= product_sum[45:14];
     product_exponent <= partial_exponent;
     product_upper <= partial_upper;
@@ -402,7 +435,16 @@ module cfpd_normalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic rho_clk;
+
+  clock_gate u_rho_gate (
+    .clk       (clk),
+    .enable    (product_kind == OP_SECOND),
+    .scan_en   (scan_en),
+    .gated_clk (rho_clk)
+  );
+
+  always_ff @(posedge rho_clk) begin
     rho <= product_shifted;
     rho_lag <= product_lag;
     rho_last <= product_last;

@@ -186,26 +186,55 @@ module cfpd_projector #(
     end
   end
 
+  logic flt_write_clk;
+  logic flt_commit_clk;
+
+  // The filtered buffer takes the address and data only with flt_wr_en, and
+  // the correlator reads the pixel number only with flt_commit.
+  clock_gate u_flt_write_gate (
+    .clk       (clk),
+    .enable    (|write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (flt_write_clk)
+  );
+
+  clock_gate u_flt_commit_gate (
+    .clk       (clk),
+    .enable    (last_write),
+    .scan_en   (scan_en),
+    .gated_clk (flt_commit_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flt_wr_en <= 1'b0;
-      flt_wr_addr <= '0;
       write_count <= '0;
       flt_commit <= 1'b0;
-      flt_commit_pixel <= '0;
     end else begin
       flt_wr_en <= |write_enable;
-      flt_wr_addr <= merged_address;
       write_count <= write_count + 9'(flt_wr_en);
       flt_commit <= last_write;
-      if (last_write) begin
-        flt_commit_pixel <= {open_tile, open_pixel};
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flt_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flt_wr_addr <= '0;
+    end else begin
+      flt_wr_addr <= merged_address;
+    end
+  end
+
+  always_ff @(posedge flt_write_clk) begin
     flt_wr_data <= merged_data;
+  end
+
+  always_ff @(posedge flt_commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flt_commit_pixel <= '0;
+    end else begin
+      flt_commit_pixel <= {open_tile, open_pixel};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

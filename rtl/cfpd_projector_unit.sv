@@ -144,10 +144,29 @@ module cfpd_projector_unit (
   logic [3:0]      lead_last;
   logic [3:0][1:0] lead_component;
   logic [3:0][3:0] lead_frame;
+  logic [2:0]      stage_valid;
+  logic            pipeline_clk;
+
+  // Each stage's tags are read only while its valid bit is set, so the tags
+  // shift only while a valid bit may move. The valid bits stay on the free
+  // clock.
+  clock_gate u_pipeline_gate (
+    .clk       (clk),
+    .enable    (active || |lead_valid || |stage_valid[1:0]),
+    .scan_en   (scan_en),
+    .gated_clk (pipeline_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lead_valid <= '0;
+    end else begin
+      lead_valid <= {lead_valid[2:0], issue};
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
       lead_read <= '0;
       lead_subtract <= '0;
       lead_first <= '0;
@@ -155,7 +174,6 @@ module cfpd_projector_unit (
       lead_component <= '0;
       lead_frame <= '0;
     end else begin
-      lead_valid <= {lead_valid[2:0], issue};
       lead_read <= {lead_read[2:0], !subtract && component == 2'd0};
       lead_subtract <= {lead_subtract[2:0], subtract};
       lead_first <= {lead_first[2:0], first_op};
@@ -204,10 +222,27 @@ module cfpd_projector_unit (
   logic signed [21:0] operand_im;
   logic        [31:0] vector;
   logic        [23:0] original_op;
+  logic               operand_clk;
+  logic               original_op_clk;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (lead_valid[3]),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  // Only the first operation of each subtraction frame reads the sample back.
+  clock_gate u_original_op_gate (
+    .clk       (clk),
+    .enable    (lead_valid[3] && lead_subtract[3] && lead_first[3]),
+    .scan_en   (scan_en),
+    .gated_clk (original_op_clk)
+  );
 
   // The projection multiplies u by (x_im + j x_re), which gives the conjugate
   // product with its two parts swapped, so no operand needs a negation.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (!lead_subtract[3]) begin
       operand_re <= 22'(signed'(sample[11:0]));
       operand_im <= 22'(signed'(sample[23:12]));
@@ -221,11 +256,14 @@ module cfpd_projector_unit (
       operand_re <= component_re[2];
       operand_im <= component_im[2];
     end
+  end
+
+  always_ff @(posedge original_op_clk) begin
     original_op <= sample;
   end
 
   // Coefficient select
-  always_ff @(posedge clk) begin
+  always_ff @(posedge operand_clk) begin
     if (lead_component[3] == 2'd0) begin
       vector <= coefficients[lead_frame[3]];
     end else if (lead_component[3] == 2'd1) begin
@@ -236,7 +274,6 @@ module cfpd_projector_unit (
   end
 
   // Datapath stage control
-  logic [2:0]      stage_valid;
   logic [2:0]      stage_subtract;
   logic [1:0]      stage_first;
   logic [2:0]      stage_last;
@@ -246,13 +283,19 @@ module cfpd_projector_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], lead_valid[3]};
+    end
+  end
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage_subtract <= '0;
       stage_first <= '0;
       stage_last <= '0;
       stage_component <= '0;
       stage_frame <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], lead_valid[3]};
       stage_subtract <= {stage_subtract[1:0], lead_subtract[3]};
       stage_first <= {stage_first[0], lead_first[3]};
       stage_last <= {stage_last[1:0], lead_last[3]};
@@ -277,6 +320,22 @@ module cfpd_projector_unit (
   logic signed [29:0] half_ir_low;
   logic signed [29:0] half_ir_high;
   logic        [23:0] original_half;
+  logic               product_clk;
+  logic               original_half_clk;
+
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (product_clk)
+  );
+
+  clock_gate u_original_half_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0] && stage_subtract[0] && stage_first[0]),
+    .scan_en   (scan_en),
+    .gated_clk (original_half_clk)
+  );
 
   assign vector_re = vector[31:16];
   assign vector_im = vector[15:0];
@@ -285,7 +344,7 @@ module cfpd_projector_unit (
   assign vector_re_high = vector_re[15:8];
   assign vector_im_high = vector_im[15:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     half_rr_low <= operand_re * vector_re_low;
     half_rr_high <= operand_re * vector_re_high;
     half_ii_low <= operand_im * vector_im_low;
@@ -294,6 +353,9 @@ module cfpd_projector_unit (
     half_ri_high <= operand_re * vector_im_high;
     half_ir_low <= operand_im * vector_re_low;
     half_ir_high <= operand_im * vector_re_high;
+  end
+
+  always_ff @(posedge original_half_clk) begin
     original_half <= original_op;
   end
 
@@ -374,17 +436,36 @@ module cfpd_projector_unit (
     end
   end
 
+  logic write_next;
+  logic write_clk;
+
+  assign write_next = stage_valid[2] && stage_subtract[2] && stage_last[2];
+
+  // The projector reads the write address and data only with write_enable.
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_next),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
+    end else begin
+      write_enable <= write_next;
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_address <= '0;
     end else begin
-      write_enable <= stage_valid[2] && stage_subtract[2] && stage_last[2];
       write_address <= {output_element, stage_frame[2]};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     write_data <= {limited_re, limited_im};
   end
 

@@ -118,7 +118,10 @@ module cfpd_rsqrt (
     end
   end
 
-  // multiplier, partial products registered every cycle
+  // multiplier, partial products registered on the even steps
+  // Only the products of steps 2 to 12 are read, at the odd step after each.
+  // Holding them through step 13 keeps the result steady while it waits.
+  logic        partial_clk;
   logic [15:0] factor;
   logic [15:0] other_factor;
   logic [14:0] scale;
@@ -128,7 +131,14 @@ module cfpd_rsqrt (
 
   assign other_factor = (step == 4'd4 || step == 4'd10) ? mantissa : {1'b0, scale};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (step != STEP_IDLE && !step[0]),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial_low <= factor * other_factor[7:0];
     partial_high <= factor * other_factor[15:8];
   end
@@ -151,26 +161,45 @@ module cfpd_rsqrt (
   assign next_scale = 15'(corrected >> 15);
 
   // The odd steps from 3 take the product of the two cycles before: s at 3 and 9,
-  // t at 5 and 11, and the new q at 7 and 13.
-  always_ff @(posedge clk) begin
+  // t at 5 and 11, and the new q at 7 and 13. The factor is read only on the even
+  // step after each load.
+  logic factor_clk;
+  logic scale_clk;
+
+  clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (step[0] && step < 4'd12),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
     case (step)
       STEP_SEED: begin
-        scale <= seed_scale;
         factor <= {1'b0, seed_scale};
       end
       4'd3, 4'd9: begin
         factor <= product[29:14];
       end
-      4'd5, 4'd11: begin
-        factor <= product[31:16];
-      end
       4'd7: begin
-        scale <= next_scale;
         factor <= {1'b0, next_scale};
       end
       default: begin
+        factor <= product[31:16];
       end
     endcase
+  end
+
+  // scale
+  clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (step == STEP_SEED || step == 4'd7),
+    .scan_en   (scan_en),
+    .gated_clk (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale <= step == STEP_SEED ? seed_scale : next_scale;
   end
 
   // result, held until taken

@@ -7,11 +7,20 @@ module cfpd_window #(
   input  logic [SLOTS-1:0]       write_slot,
   input  logic [15:0]            write_frame,
   input  logic [23:0]            write_data,
+  input  logic                   frame_load,
   input  logic [3:0]             frame_next,
   output logic [SLOTS-1:0][23:0] slot_word
 );
 
   logic [3:0] frame [SLOTS];
+  logic       frame_clk;
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_load),
+    .scan_en   (scan_en),
+    .gated_clk (frame_clk)
+  );
 
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
     logic [15:0][23:0] sample;
@@ -38,7 +47,7 @@ module cfpd_window #(
     // Frame select
     // Each slot keeps its own copy of the frame number, so that no single
     // register drives the select lines of every slot.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge frame_clk) begin
       frame[slot] <= frame_next;
     end
 
