@@ -4,12 +4,8 @@ include tools/tools.mk
 TOP ?= cfpd
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# The layouts of release 1.0, which release 1.1 edits, are built from the 1.0 RTL: the main RTL with the release 1.1
-# change taken out again. FLOW_SOURCES = . builds the main RTL instead, in a folder of its own.
-RELEASE_10 = build/v10
-FLOW_SOURCES ?= $(RELEASE_10)
-FLOW_BUILD ?= build/flow
-RTL_FILES ?= $(if $(filter .,$(FLOW_SOURCES)),$(DESIGN_FILES),$(addprefix $(FLOW_SOURCES)/,$(DESIGN_FILES)))
+FLOW_BUILD ?= build/lp
+RTL_FILES ?= $(DESIGN_FILES)
 export TOP FLOW_BUILD RTL_FILES
 
 # Kit views; the SRAM views are run-time copies under the build folder
@@ -55,18 +51,6 @@ $(SRAM_LIB): $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
 	@mkdir -p $(dir $@)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
-
-# RTL of release 1.0
-$(RELEASE_10)/rtl.sum: eco/lags.patch $(DESIGN_FILES) FORCE
-	$(content_stamp)
-
-$(RELEASE_10)/rtl.done: $(RELEASE_10)/rtl.sum
-	rm -rf $(RELEASE_10)/rtl && mkdir -p $(RELEASE_10)/rtl
-	cp $(DESIGN_FILES) $(RELEASE_10)/rtl/
-	awk '/^diff --git / { keep = ($$3 ~ /^a\/rtl\//) } keep' eco/lags.patch | patch -R -s -p1 -d $(RELEASE_10)
-	touch $@
-
-$(addprefix $(RELEASE_10)/,$(DESIGN_FILES)): $(RELEASE_10)/rtl.done ;
 
 # Synthesis
 $(B)/synth.sum: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl flow/cells.tcl $(SRAM_LIB) FORCE
@@ -274,6 +258,6 @@ include tools/checks.mk
 include eco.mk
 include mutants.mk
 include sram.mk
+include sram_clock.mk
 include sensitive.mk
-include lags.mk
 include layouts.mk

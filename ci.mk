@@ -1,9 +1,9 @@
 # Landing checks and the sign-off run
 
-SIGNOFF_CONFIG = signoff/cfpd_lags.toml
+SIGNOFF_CONFIG = signoff/cfpd_lp.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-main test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-timing check-timing-bad
+.PHONY: ci ci-main ci-sram-clock test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
@@ -18,67 +18,83 @@ signoff-ci:
 signoff-early: $(B)/placed.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/placed.def --out $(SIGNOFF_OUT)/early
 
-# The flow through placement and the own checks on the main RTL, in a folder of its own
+# The flow through placement and the own checks, in a folder of its own
 MAIN_BUILD = build/main
 ci-main:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-bad signoff-early check-xprop check-xprop-bad check-scan \
-		check-scan-bad check-equiv check-equiv-bad FLOW_SOURCES=. FLOW_BUILD=$(MAIN_BUILD) \
+		check-scan-bad check-equiv check-equiv-bad FLOW_BUILD=$(MAIN_BUILD) \
 		CHECKS_BUILD=$(MAIN_BUILD)/checks SIGNOFF_OUT=$(MAIN_BUILD)/signoff
 
-ci: test-model signoff-ci ci-main
+# The SRAM clock rule on the RTL, by the bench with assertions and by proof, with their planted cases
+ci-sram-clock:
+	$(MAKE) --no-print-directory check-sram-clock check-sram-clock-bad prove-sram-clock prove-sram-clock-bad \
+		CHECKS_BUILD=$(MAIN_BUILD)/checks
 
-# Whole sign-off of release 1.1: the 1.0 databases of both revisions, both changed layouts to GDS and views, the sign-off
-# command on each changed layout, its idle power, then the project's own checks on each. Every step runs, and the
-# target fails at the end if any of them failed.
+ci: test-model signoff-ci ci-sram-clock ci-main
+
+# Whole sign-off of release 2.0: both revisions built to GDS and views, the sign-off command on the base while imaging
+# and while idle and on the revision, the revision's idle power, then the project's own checks on each layout. Every
+# step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, for runs whose layouts are to be the reference.
 SIGNOFF_FLAGS ?=
 IDLE_FLAGS = $(filter --record,$(SIGNOFF_FLAGS))
+BASE_CHECKS = $(B)/checks
+BASE_NETLIST = $(B)/netlist/final.v
+ECO_CHECKS = $(ECO)/checks
 own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
-signoff: lags-views lags-picture lags-synth
+signoff: views picture eco-views eco-picture
 	@failed=0; \
-	for name in cfpd_lags cfpd_eco_lags; do \
+	for name in cfpd_lp cfpd_lp_idle cfpd_eco_lp; do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \
-		signoff run signoff/$${name}_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/$${name}_idle \
-			|| { echo "FAILED: idle power of $$name"; failed=1; }; \
-		$(call own_check,-k $$name-own-checks); \
-		$(call own_check,$$name-check-timing); \
 	done; \
-	$(call own_check,check-timing-bad TIMING_ENDPOINTS=$(LAGS_BASE)/reports/final.endpoints.tsv \
-		SIGNOFF_TIMING=$(SIGNOFF_OUT)/cfpd_lags/timing); \
-	$(call own_check,sensitive-nets-bad); \
+	signoff run signoff/cfpd_eco_lp_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_lp_idle \
+		|| { echo "FAILED: idle power of cfpd_eco_lp"; failed=1; }; \
+	$(call own_check,check-sram-clock check-sram-clock-bad prove-sram-clock prove-sram-clock-bad); \
+	$(call own_check,check-floorplan CHECK_STAGE=final); \
+	$(call own_check,check-equiv check-equiv-bad EQUIV_NETLIST=$(BASE_NETLIST) CHECKS_BUILD=$(BASE_CHECKS)); \
+	$(call own_check,check-xprop XPROP_NETLIST=$(BASE_NETLIST) CHECKS_BUILD=$(BASE_CHECKS)); \
+	$(call own_check,check-scan check-scan-bad SCAN_NETLIST=$(BASE_NETLIST) CHECKS_BUILD=$(BASE_CHECKS)); \
+	$(call own_check,check-timing check-timing-bad); \
+	$(call own_check,sram-margin sram-margin-bad); \
+	$(call own_check,sensitive-nets-base sensitive-nets-bad); \
+	$(call own_check,eco-check eco-check-bad eco-count eco-check-timing); \
+	$(call own_check,eco-equiv eco-equiv-base-bad); \
+	$(call own_check,check-xprop XPROP_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO_CHECKS)); \
+	$(call own_check,check-scan SCAN_NETLIST=$(ECO)/netlist/final.v CHECKS_BUILD=$(ECO_CHECKS)); \
+	$(call own_check,sram-margin-eco); \
+	$(call own_check,sensitive-nets-eco); \
 	$(call own_check,check-layouts check-layouts-bad); \
-	$(call own_check,check-scan-bad SCAN_NETLIST=$(LAGS_BASE)/netlist/final.v CHECKS_BUILD=$(LAGS_BASE)/checks); \
-	if [ $$failed = 0 ]; then echo "make signoff: both release 1.1 layouts and every own check passed"; \
+	$(call own_check,power-tables power-tables-bad); \
+	if [ $$failed = 0 ]; then echo "make signoff: both release 2.0 layouts and every own check passed"; \
 	else echo "make signoff: FAILED"; exit 1; fi
 
-# Idle power of both layouts alone, on the layouts as they stand
+# Idle power of the revision alone, on the layout as it stands
 idle-power:
-	@for name in cfpd_lags cfpd_eco_lags; do \
-		signoff run signoff/$${name}_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/$${name}_idle || exit 1; done
+	signoff run signoff/cfpd_eco_lp_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_lp_idle
 
 # Tables of the sustained and idle power of both layouts for runs/power.rst, from the sign-off outputs
 POWER_TABLES = runs/power
-power-tables:
+power-tables: $(BASE_NETLIST) $(ECO)/netlist/final.v
 	@mkdir -p $(POWER_TABLES)
-	@for name in cfpd_lags:$(LAGS_BASE) cfpd_eco_lags:$(LAGS_ECO); do \
-		layout=$${name%%:*}; folder=$${name#*:}; \
-		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$layout $$folder/netlist/final.v \
+	@for name in cfpd_lp:$(BASE_NETLIST) cfpd_eco_lp:$(ECO)/netlist/final.v; do \
+		layout=$${name%%:*}; netlist=$${name#*:}; \
+		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$layout $$netlist \
 			$(POWER_TABLES)/$${layout}_sustained.rst --from-figure sustained_from_ns --to-figure sustained_to_ns \
 			--threads $(THREADS) || exit 1; \
 		if grep -q "could not be read" $(POWER_TABLES)/$${layout}_sustained.rst; then \
 			echo "power-tables: FAILED, no slack bins for $$layout"; exit 1; fi; \
-		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$${layout}_idle $$folder/netlist/final.v \
+		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$${layout}_idle $$netlist \
 			$(POWER_TABLES)/$${layout}_idle.rst --from-figure idle_from_ns --to-figure idle_to_ns --brief || exit 1; \
 	done
 
 # The tables must refuse a power table with a line that they cannot read
-power-tables-bad:
+power-tables-bad: $(BASE_NETLIST)
 	@rm -rf build/power/bad && mkdir -p build/power/bad/power build/power/bad/activity
-	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/report.json build/power/bad/
-	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/activity/activity.tcl $(SIGNOFF_OUT)/cfpd_lags_idle/activity/run.log build/power/bad/activity/
-	@cp $(SIGNOFF_OUT)/cfpd_lags_idle/power/macro0.lib build/power/bad/power/
-	@sed '100s/\t[^\t]*$$/\tunknown/' $(SIGNOFF_OUT)/cfpd_lags_idle/power/instances.tsv > build/power/bad/power/instances.tsv
-	@if python3 scripts/power_breakdown.py build/power/bad $(LAGS_BASE)/netlist/final.v build/power/bad.rst --brief \
+	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/report.json build/power/bad/
+	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/activity/activity.tcl $(SIGNOFF_OUT)/cfpd_lp_idle/activity/run.log build/power/bad/activity/
+	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/power/macro0.lib build/power/bad/power/
+	@sed '100s/\t[^\t]*$$/\tunknown/' $(SIGNOFF_OUT)/cfpd_lp_idle/power/instances.tsv > build/power/bad/power/instances.tsv
+	@if python3 scripts/power_breakdown.py build/power/bad $(BASE_NETLIST) build/power/bad.rst --brief \
 		--from-figure idle_from_ns --to-figure idle_to_ns > build/power/bad.txt 2>&1; then \
 		echo "power-tables-bad: FAILED, the broken line passed"; exit 1; fi
 	@grep -q "instances.tsv.*100" build/power/bad.txt || { cat build/power/bad.txt; \
@@ -86,7 +102,7 @@ power-tables-bad:
 	@echo "power-tables-bad: the tables refused the broken line"
 
 # The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
-SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd_lags/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd_lp/timing
 TIMING_ENDPOINTS ?= $(TIMING_OUT)
 check-timing: $(TIMING_ENDPOINTS)
 	python3 scripts/compare_timing.py $(TIMING_ENDPOINTS) $(SIGNOFF_TIMING)

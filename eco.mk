@@ -1,6 +1,6 @@
 # Revision of cfpd with the coherence port on the north edge, made by a script on the routed base database
 
-ECO = build/eco
+ECO = build/eco_lp
 ECO_SDC_FUNC = eco/cfpd_eco_func.sdc
 ECO_SDC_SHIFT = eco/cfpd_eco_shift.sdc
 ECO_HANDOFF = $(ECO)/final
@@ -86,9 +86,15 @@ $(ECO)/reports/final.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef 
 
 # The flow's timer against the revision's sign-off run
 eco-check-timing: $(ECO)/reports/final.endpoints.tsv
-	python3 scripts/compare_timing.py $< $(SIGNOFF_OUT)/cfpd_eco/timing
+	python3 scripts/compare_timing.py $< $(SIGNOFF_OUT)/cfpd_eco_lp/timing
 
 eco-views: $(ECO)/reports/final.endpoints.tsv $(ECO_HANDOFF)/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/$(TOP)_$(corner).lib)
+
+# Netlist of a saved step of the base without taps and fillers, as the hand-off netlist is written
+.PRECIOUS: $(B)/netlist/%.v
+$(B)/netlist/%.v: $(B)/%.odb eco/netlist.tcl
+	@mkdir -p $(dir $@)
+	@FLOW_BUILD=$(B) NETLIST_STAGE=$* NETLIST_OUT=$@ $(call layout,$(B)/netlist/$*.log,eco/netlist.tcl)
 
 # Tables of the base's pins and cells, for the pin check and the change count
 $(ECO)/reports/base.pins.tsv $(ECO)/reports/base.cells.tsv &: $(ECO)/base.odb eco/dump.tcl

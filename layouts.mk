@@ -1,10 +1,10 @@
-# The layouts of releases 1.0 and 1.1 against their recorded digests. This file comes last, since the folders of
+# The layouts of both revisions against their recorded digests. This file comes last, since the folders of
 # the layouts are set in the files before it.
 
 .PHONY: check-layouts check-layouts-bad layout-digests
 
 # Layouts against their recorded digests, which leave out the dates of the GDS records and the DEF comments
-LAYOUT_FILES = $(foreach folder,$(B) $(ECO) $(LAGS_BASE) $(LAGS_ECO),$(folder)/final/$(TOP).gds $(folder)/final.def)
+LAYOUT_FILES = $(foreach folder,$(B) $(ECO),$(folder)/final/$(TOP).gds $(folder)/final.def)
 LAYOUT_DIGESTS = runs/layout_digests.txt
 
 check-layouts: $(LAYOUT_FILES)

@@ -2,8 +2,6 @@
 
 SRAM_MARGIN = build/sram_margin
 SRAM_DERATES = $(SRAM_MARGIN)/derates.tcl
-ECO ?= build/eco
-ECO_SDC_FUNC ?= eco/cfpd_eco_func.sdc
 
 .PHONY: sram-margin sram-margin-eco sram-margin-bad
 

@@ -1,9 +1,0 @@
-# Release 1.1 of the revision with the coherence port on the north edge: the LAGS register, added by a script to the
-# routed 1.0 revision
-include = "signoff/cfpd_eco_lags.common.toml"
-name = "cfpd_eco_lags"
-
-# Power while the engine images: from the first to the last coherence output of the workload
-[power]
-from_ns = "sustained_from_ns"
-to_ns = "sustained_to_ns"

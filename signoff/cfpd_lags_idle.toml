@@ -1,8 +1,0 @@
-# Idle power of release 1.1 of the base revision
-include = "signoff/cfpd_lags.common.toml"
-name = "cfpd_lags_idle"
-
-# Both clocks run with the engine disabled while the configuration is written through the ring
-[power]
-from_ns = "idle_from_ns"
-to_ns = "idle_to_ns"
