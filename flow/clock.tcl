@@ -28,6 +28,14 @@ estimate_parasitics -placement
 
 # Repair
 repair_timing -setup -setup_margin 0.1
+
+# Power recovery
+# Slack beyond the margin goes back as smaller cells and fewer buffers. Hold is repaired after it, since shorter
+# paths lose hold margin.
+set kept [interface_cells]
+set_dont_touch $kept
+repair_timing -recover_power 100 -setup_margin 0.3
+unset_dont_touch $kept
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 check_placement -verbose

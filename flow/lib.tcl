@@ -163,3 +163,15 @@ proc read_corner_parasitics {stage} {
         }
     }
 }
+
+# Port buffers and the SRAM interface cells, which the placement fixed in front of the macro pins. Power recovery leaves
+# them alone: the port buffers carry the port budgets, and the interface cells the read and hold margins at the macros.
+proc interface_cells {} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[regexp {^(input|output)[0-9]+$} [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} {
+            lappend found [$inst getName]
+        }
+    }
+    return $found
+}

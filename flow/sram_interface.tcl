@@ -131,4 +131,20 @@ foreach macro [sram_instances] {
         }
     }
 }
-puts "placement: $placed SRAM interface cells fixed in front of their pins"
+# Clock gates of each wrapper
+# The gate of clk0 and the gate of the input registers stand side by side in front of clk0, so that the tree builder
+# puts them on one leaf. The macro's clock and its input registers' clock then start together, which keeps the hold
+# margin at the macro inputs.
+set gates 0
+foreach macro [sram_instances] {
+    set wrapper [string range [$macro getName] 0 [string last . [$macro getName]]]
+    lassign [in_front $macro [$macro findITerm clk0] 0] x y
+    foreach inst [[block] getInsts] {
+        if {[string first $wrapper [$inst getName]] == 0 && ![$inst isFixed]
+            && [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            place_in_front $inst $x $y
+            incr gates
+        }
+    }
+}
+puts "placement: $placed SRAM interface cells and $gates SRAM clock gates fixed in front of their pins"
