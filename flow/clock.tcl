@@ -15,7 +15,10 @@ foreach family {inv buf} {
 }
 set cts_options {}
 run_hook clock_tree
-clock_tree_synthesis -buf_list $tree_cells {*}$cts_options
+# Leaves are bounded by the slew at the clock pins. Sign-off holds that to 150 ps at tt, where the tree of the first
+# gated layout read 124.5 ps at the worst pin for an aim of 162.8 ps at ss. An aim of 180 ps at ss keeps the worst
+# pin near 140 ps at tt, and lets each leaf drive more pins.
+clock_tree_synthesis -buf_list $tree_cells -max_slew 0.18 {*}$cts_options
 set_propagated_clock [all_clocks]
 detailed_placement
 
