@@ -95,7 +95,7 @@ foreach {group side pins} $groups {
                 if {[string match into_macros/* $group] && [tied $pins]} {
                     puts $out [join [list $group $scene $check tied tied -] \t]
                 } else {
-                    lappend failed "$group $scene $check"
+                    lappend failed "no timed path in $group $scene $check"
                 }
                 continue
             }
@@ -107,8 +107,43 @@ foreach {group side pins} $groups {
 }
 close $out
 
-if {[llength $failed]} {
-    error "sram_margin: no timed path in [join $failed {, }]"
+# Clock of each macro against its input registers
+# The worst hold path into a macro's port-0 pins starts at an input register's clock pin and ends at clk0, so its two
+# clock network delays give the input registers' clock and the macro's clock, as constrained.
+constrain {}
+set clocks [open [file rootname [file rootname $::env(SRAM_MARGIN_OUT)]].clocks.tsv.new w]
+puts $clocks [join {macro corner input_registers_ns clk0_ns clk0_later_ns} \t]
+foreach macro $macros {
+    set pins [get_pins -of_objects $macro -filter "direction == input && name !~ clk* && name !~ wmask*"]
+    foreach scene {slow fast} {
+        with_output_to_variable text { report_checks -scenes $scene -path_delay min -to $pins -digits 3 }
+        set latencies {}
+        foreach line [split $text \n] {
+            if {[string match "*clock network delay*" $line]} {
+                lappend latencies [lindex $line 1]
+            }
+        }
+        if {[llength $latencies] != 2} {
+            lappend failed "[get_full_name $macro] $scene clock of the input registers"
+            continue
+        }
+        lassign $latencies launch capture
+        puts $clocks [join [list [get_full_name $macro] $scene $launch $capture [format %.3f [expr {$capture - $launch}]]] \t]
+    }
 }
+close $clocks
+
+# Hold into the macros at ff with the derived derates must keep this much
+set hold_bar 0.05
+set derived_hold [lindex $slack(derived,into_macros,fast,hold) 0]
+if {[llength $derived_hold] && $derived_hold - $check_margin(fast,hold) < $hold_bar} {
+    lappend failed [format "hold into the macros at ff of %.3f ns with the derived derates, under %.2f ns" \
+        [expr {$derived_hold - $check_margin(fast,hold)}] $hold_bar]
+}
+
+if {[llength $failed]} {
+    error "sram_margin: [join $failed {, }]"
+}
+puts "sram_margin: hold into the macros at ff [format %.3f [expr {$derived_hold - $check_margin(fast,hold)}]] ns with the derived derates, at least $hold_bar"
 puts "sram_margin: late derate at ss $sram_late_slow, early derate at ff $sram_early_fast,\
     SRAM setup margin $sram_setup_margin ns at ss, hold margin $sram_hold_margin ns at ff"
