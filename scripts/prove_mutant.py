@@ -36,7 +36,7 @@ def prepare_copies(case, build, sources):
         for name in design["files"]:
             shutil.copy(sources / name, build / side / name)
     patch = ROOT / case["patch"]
-    if run(["patch", "-p1", "--forward", "--batch", "-i", str(patch)], build / "patch.log", build / "gate") != 0:
+    if run(["patch", "-p1", "--forward", "--batch", "--fuzz=0", "-i", str(patch)], build / "patch.log", build / "gate") != 0:
         sys.exit(f"prove: {case['patch']} does not apply to the RTL, see {build / 'patch.log'}")
     changed = [name for name in design["files"]
                if (build / "gold" / name).read_bytes() != (build / "gate" / name).read_bytes()]
@@ -55,12 +55,13 @@ def side_script(case, side, files):
     ]
     if case.get("cut"):
         lines.append("blackbox " + " ".join(f"{name}$*" for name in case["cut"]))
-    lines += ["proc", "chformal -remove", "flatten", "formalff -declockgate"]
+    # Memories become registers first, so that a gate in front of one is removed like any other
+    lines += ["proc", "chformal -remove", "flatten", "memory_map", "formalff -declockgate"]
     if case.get("cut"):
         lines.append("expose -evert " + " ".join(f"t:{name}$*" for name in case["cut"]))
     for port, value in case.get("hold", {}).items():
         lines += [f"delete -port {top}/{port}", f"connect -set {port} 1'b{value}"]
-    lines += ["memory_map", "opt_clean", f"rename {top} {side}", f"design -stash {side}"]
+    lines += ["opt_clean", f"rename {top} {side}", f"design -stash {side}"]
     return lines
 
 
@@ -70,7 +71,7 @@ def context_script(module, files):
         f"read_verilog {CELLS}",
         f"read_slang --keep-hierarchy --ignore-assertions {sources} --top {module}",
         f"hierarchy -top {module}",
-        "proc", "chformal -remove", "flatten", "formalff -declockgate", "memory_map", "opt_clean",
+        "proc", "chformal -remove", "flatten", "memory_map", "formalff -declockgate", "opt_clean",
         f"design -stash context_{module}",
     ]
 
@@ -98,7 +99,12 @@ def write_miter(case, build, files):
         lines.append(f"design -copy-from context_{module} -as {module} {module}")
     if case.get("clocks", 1) > 1:
         lines.append("clk2fflogic")
-    lines += ["setundef -zero -init", "setundef -zero", "opt_clean", "write_json miter.json", "write_rtlil miter.il"]
+    lines.append("setundef -zero -init")
+    # A register that the patch leaves without reset starts from any value in the patched copy
+    for name in case.get("free_init", []):
+        wire = "w:" + re.sub(r"[\[\]]", "?", name) + "_gate"
+        lines += [f"select -assert-count 1 {wire}", f"setattr -unset init {wire}"]
+    lines += ["setundef -zero", "opt_clean", "write_json miter.json", "write_rtlil miter.il"]
     (build / "miter.ys").write_text("\n".join(lines) + "\n")
     if run(["yosys", "-q", "-l", "miter.log", "miter.ys"], build / "miter.out", build) != 0:
         sys.exit(f"prove: the miter was not built, see {build / 'miter.log'}")
