@@ -254,3 +254,130 @@ sign-off runs are those of the release 1.1 layouts in the runs table.
      - ``test=lags_config`` (``ring_rst_n`` keeps M, ``rst_n`` sets 6),
        the four-state check of both edited netlists
      - pass
+
+Release 2.0: power recovery
+---------------------------
+
+The clock gating and the power-recovering repair of release 2.0 change the
+RTL, the clock tree and the layout flow, so they were reviewed before design
+work by one reviewer who had the requirements, the plan's section on the
+release, the locked limits, the power record of release 1.2 and the sources of
+the SRAM wrapper, the clock gate and the SRAM model. The rows below are that
+review's findings, and the specification's section "Clock gating and power"
+holds the fixes. Bench runs and proofs are those of the release 2.0 RTL.
+Where the result says "not run yet", the covering run needs the release 2.0
+layouts and has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 24 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - P1
+     - The idle configurations were to run only the power and IR checks.
+       Their limits include the base's, whose goals on
+       ``bench_cycles_per_pixel``, ``die_area_um2`` and ``die_aspect`` come
+       from checks that such a run leaves out. The goals check then fails, a
+       partial run never ends in a pass, and the idle goal is never part of
+       one.
+     - serious
+     - ``cfpd_lp_idle`` is a whole sign-off run of the base over the idle
+       window, inside ``make signoff``. The revision's idle power is a power
+       and IR run of ``cfpd_eco_lp_idle``, recorded without a goal, and no
+       locked limits file names it.
+     - the whole ``cfpd_lp_idle`` run of ``make signoff``, ending SIGNOFF
+       PASS with its goals item at ``power_mw`` at most 70
+     - not run yet
+   * - P2
+     - Gating every register that loads on few edges takes in the
+       synchronizers, the reset synchronizers, the ring domain and the port
+       registers. A gated handshake register keeps a stale toggle through a
+       reset of one domain (a write replayed, a stale read), an enable from a
+       synchronizer's input puts an asynchronous signal into a gate's latch,
+       a gated reset synchronizer whose enable is held in reset never
+       releases, and a gate in front of a port register adds its delay
+       against the skew limit at the port registers, which the revision's
+       frozen tree cannot retune.
+     - serious
+     - Datapath registers only. Synchronizers, reset synchronizers, the ring
+       domain, the handshake registers and every port register stay ungated.
+     - the ``crossings`` check with the crossing entries of release 1.2;
+       ``test=ring_reset``, ``test=main_reset`` and ``test=resets`` on the RTL
+       and both netlists (sign-off ``gatesim``); skew at the port registers at
+       ss and ff on both revisions
+     - crossing entries unchanged; the three runs pass on the RTL; netlists,
+       ``crossings`` and skew not run yet
+   * - P3
+     - The thinnest hold margin of the block is into the SRAM inputs at ff
+       (``u_correlator.u_flt0`` address bit 7, +0.135 ns as constrained and
+       +0.107 ns with the derived derates in the run record "SRAM derates from
+       the kit's flip-flops"). A clock gate in front of ``clk0``
+       takes about that much, and the tree builder sees only the gate's input
+       as a sink.
+     - serious
+     - Balance by structure. The wrapper's input registers run on a gate of
+       the same cell, the layout fixes the wrapper's gates side by side in
+       front of ``clk0``, so both clocks leave one leaf, and hold at the macro
+       pins must be at least +0.05 ns at ff with the derived derates.
+     - ``make sram-margin`` and ``make sram-margin-eco`` (hold into the
+       macros at ff, read setup at ss, each ``clk0`` against its input
+       registers' clock at ss and ff); ``make sram-margin-bad`` with one
+       ``clk0`` gate 0.3 ns slower
+     - not run yet
+   * - P4
+     - The new enables each give a stuck mutant that changes only power. The
+       bench is locked, so no test can be added, and two such survivors would
+       miss the bar of 26 of 30. The rule that no SRAM edge with ``csb0`` low
+       is suppressed cannot go into the locked bench either, and an RTL
+       assertion cannot catch a mutant, because the command mutates and
+       simulates the RTL without assertions.
+     - serious
+     - Each enable is written so that an unneeded load holds a value that
+       nothing reads, which the command's proof can then show equivalent. A
+       survivor gets a mutant proof case, as the release 1.0 survivors have.
+       The SRAM clock rule is checked by ``rtl/checks/sram_clock_rule.sv`` in
+       the project's own bench runs on the RTL and by a proof on one wrapper.
+     - ``make check-sram-clock`` (all twelve runs), ``make prove-sram-clock``,
+       and their planted cases ``make check-sram-clock-bad`` and ``make
+       prove-sram-clock-bad`` (a dropped access edge, an extra edge); the
+       sign-off ``mutants`` check on the changed RTL before layout, at 26 of
+       30 and 14 of 20 or better with no gate-enable survivor; ``make
+       prove-mutants``
+     - rule holds in 12 of 12 runs and in the proof, both planted cases fail
+       both checks; mutants 27 of 30 and 19 of 20, with one gate-enable
+       survivor (``|stage_valid[1:0]`` of the projector unit's pipeline gate
+       stuck at 1, left undecided by the command's proof). Its proof case and
+       that of ``stage_component``'s lost reset not run yet
+   * - P5
+     - Ranks 1 and 2 of the recovery plan in the run record "Power of the
+       release 1.1 layouts" come to about 53 mW against the 55 mW of the
+       block's own estimate, and rank 2 is an upper bound. The ungated groups
+       of P2 and the power of the gates, their enables and the hold buffers
+       take most of the rest.
+     - minor
+     - The power-recovering repair is a required step of the layout. After
+       setup repair behind the clock tree it hands slack beyond 0.3 ns back as
+       smaller cells and fewer buffers.
+     - the sustained ``power_mw`` of ``cfpd_lp`` and ``cfpd_eco_lp``
+     - not run yet
+   * - P6
+     - Larger leaf clusters press the clock-pin slew at tt and the skew limit
+       at the port registers.
+     - minor
+     - The size of the leaves is bounded by the slew at the clock pins at tt
+       and by the skew limit at the port registers.
+     - slew and port register skew items of both revisions
+     - not run yet
+   * - P7
+     - Removing buffers after hold repair shortens short paths, and hold at
+       ff had +0.097 ns in sign-off 5.
+     - minor
+     - Hold is repaired again in both modes after the pass, and the port
+       buffers and the SRAM interface cells stay out of it.
+     - hold items at ss and ff in both modes, on both revisions
+     - not run yet

@@ -320,3 +320,18 @@ twice, and a read never completes with stale data.
 
 In scan mode (``scan_mode`` high) both resets reach their flip-flops straight
 from the pins.
+
+Clock gating
+------------
+
+Release 2.0 gates clocks inside the block and changes nothing at the ports.
+The pins, the port timing, the register map and every value and handshake
+described above are those of release 1.1.
+
+Each SRAM's ``clk0`` toggles only in the cycles in which its port 0 is
+accessed. Between accesses the macro's input pins hold their last values with
+``csb0`` high, and ``dout0`` holds the last word read. A power or IR analysis
+at chip level should therefore take the macros' clock activity from simulation
+rather than assume a ``clk0`` edge in every cycle. In shift mode every clock gate is open,
+as before. The power figures of both revisions are in the integration notes
+(section "Power").

@@ -117,7 +117,8 @@ used bits of ``dout0``. A request in cycle ``c`` reaches the macro at the end of
 cycle ``c + 1``, its data appears after the falling edge in cycle ``c + 2``
 and is captured at the end of that cycle, so the read data is valid in cycle
 ``c + 3`` and stays until the next read. The upper byte is never written
-(``wmask0`` is 0111).
+(``wmask0`` is 0111). The macro's ``clk0`` runs only in the cycles of an
+access (section "Clock gating and power").
 
 Clutter projector
 -----------------
@@ -189,10 +190,12 @@ the lanes, so frame ``n`` of the slot is rewritten only after the round has read
 it. The next pixel's elements are prefetched into released slots, so the lanes
 do not wait at a pixel boundary. A round that reaches into the next pixel
 starts with fewer lanes only when that pixel has not been committed by the time
-the round could start, so the last pixel before a pause always drains. Each cycle every lane reads frame ``n`` of its
-two slots through its pair select. Operands are registered after the select,
-the products take two pipeline stages, and the 29-bit accumulate is a
-one-cycle loop. Each lane hands its finished sum to a holding register, and the
+the round could start, so the last pixel before a pause always drains. In each
+cycle of a round every lane reads frame ``n`` of its two slots through its pair
+select. Between rounds the frame count holds, so the window's frame selects and
+the pair selects stay still while the engine is idle. Operands are registered
+after the select, the products take two pipeline stages, and the 29-bit
+accumulate is a one-cycle loop. Each lane hands its finished sum to a holding register, and the
 normalizer takes the held sums in issue order, one every four cycles at most.
 A finished sum stays in its accumulator until the lane's holding register is
 free, and while it waits every lane and the loader stop. The normalizer must
@@ -448,9 +451,10 @@ Clock trees
 Both clocks enter on the south edge between the middle SRAMs of the south row,
 and each drives a tree of plain inverters and buffers (``inv_*`` and ``buf_*``,
 drives 2 to 16). ``clk`` reaches every register and SRAM of the main domain
-and 296 clock gates, each of which drives a subtree of its own. At ss the
-gates are clocked 0.6 to 1.1 ns before the mean arrival at the registers, and
-their subtrees make up the difference. ``ring_clk`` has one clock gate.
+and 360 clock gates. Most gates are clocked ahead of the registers, and their
+own subtrees make up the difference. The three gates of each SRAM wrapper are
+the exception: they stand beside the macro's ``clk0`` pin and share one leaf
+(section "Clock gating and power"). ``ring_clk`` has one clock gate.
 
 The clkbuf and clkinv cells are left out because their stages are slower at
 the slow corner. When every cell of the built tree is replaced by the clock
@@ -461,7 +465,10 @@ from 1.304 to 1.413 ns. A tree built from clock cells would be sized for them,
 so these figures give the cost of the cells and not that of a rebuilt tree.
 
 The figures below are those of the base layout of sign-off 5 in the runs
-table (commit ``241b936``), with parasitics extracted by the kit's
+table (commit ``241b936``). They come from before release 2.0, which adds 64
+clock gates and builds the tree again, and in that layout the 296 gates of
+``clk`` were clocked 0.6 to 1.1 ns before the mean arrival at the registers at
+ss. Parasitics were extracted by the kit's
 maximum rules at ss (ss_100C_1v60) and its minimum rules at ff (ff_n40C_1v95).
 Arrival times are those of the rising clock edge at the clock pins, without the
 5% derates for on-chip variation. The timing checks add these on top, and the
@@ -610,6 +617,212 @@ pulse-width slack at ss is 5.042 ns on ``clk`` (low phase at an SRAM) and
 and clock-gate clock pin is checked. The clock gates are checked on their low
 phase only, because their Liberty data give no limit for the high phase.
 
+Clock gating and power
+----------------------
+
+Release 2.0 stops the clocks of the SRAMs and of the datapath registers in the
+cycles where they would load nothing new, to bring down the block's power while
+imaging and while idle. The function, the cycles a pixel, the ports and the
+outline are those of release 1.1. Every gate is a ``clock_gate``
+(sky130_fd_sc_hd__sdlclkp_2, a latch-based gate) with ``scan_en`` on its test
+enable, so every gate is open in shift mode. Gated registers stay in their scan chains.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each ``sram_512x32`` wrapper drives its macro and its own registers through
+three gates on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - gate
+     - enable
+     - clocks
+   * - ``u_macro_gate``
+     - ``!select_n``
+     - the macro's ``clk0``
+   * - ``u_input_gate``
+     - ``request || !select_n``
+     - ``select_n``, ``write_n``, ``address_q``, ``write_data_q``,
+       ``read_issued``
+   * - ``u_capture_gate``
+     - ``read_capture``
+     - ``read_data``
+
+``select_n`` is the registered request, and its flop drives ``csb0``. Taking
+the macro's enable from that flop, and not from ``request``, lets the gate pass
+exactly the rising edges at which the macro samples ``csb0`` low, each with the
+whole high phase after it, so the access on the following falling edge still
+happens. The wrapper must keep this rule:
+
+   Every rising edge of ``clk0`` comes with ``csb0`` low, and no ``clk`` edge
+   at which ``csb0`` is low is kept from ``clk0``.
+
+The input registers also have to load at the edge that ends a request and sets
+``csb0`` high again, which is why their enable includes ``!select_n``. While
+their gate is shut ``select_n`` is already high and ``read_issued`` low, so a
+skipped load would change nothing that the macro sees. ``read_capture`` stays
+on the free clock, because it is the enable of the capture gate. With
+``clk0`` stopped, ``dout0`` holds the last word read until the next access.
+
+Take a single read requested in cycle ``c``. The input gate passes the edges at
+the end of cycles ``c`` and ``c + 1``, ``clk0`` rises only at the end of cycle
+``c + 1``, where the macro samples the read, and the capture gate passes the
+edge at the end of cycle ``c + 2``. The timing of "Ensemble buffer" is
+unchanged.
+
+The rule is checked in two ways. ``rtl/checks/sram_clock_rule.sv`` is bound
+into every wrapper (it is not synthesized), and ``make check-sram-clock`` runs
+all twelve runs of the testbench on the RTL with it. ``make prove-sram-clock``
+proves the rule for all inputs on one wrapper with ``scan_en`` low
+(``scripts/sram_clock.sby``). Two planted wrappers must fail both checks
+(``make check-sram-clock-bad`` and ``make prove-sram-clock-bad``): one whose
+``clk0`` gate drops every access to address 0, and one whose ``clk0`` gate
+opens on the input enable and so passes the edge that ends a request.
+
+The gate in front of ``clk0`` delays the macro's clock by a gate's delay, about
+as much as the hold margin that the macro inputs had at ff before gating (run
+record "SRAM derates from the kit's flip-flops"). We keep that margin by
+structure. The input registers run on a
+gate of the same cell, and the layout fixes the wrapper's gates side by side in
+front of the macro's ``clk0`` pin before global placement, so the macro's clock
+and its input registers' clock leave one leaf of the tree. Hold into the macros
+at ff with the derived SRAM derates must be at least +0.05 ns. The SRAM margin
+run (``make sram-margin`` on the base, ``make sram-margin-eco`` on the revision)
+fails below that and lists each macro's ``clk0`` against its input registers'
+clock at ss and ff. Its planted case in ``make sram-margin-bad`` slows one
+``clk0`` gate by 0.3 ns.
+
+Datapath gates
+~~~~~~~~~~~~~~
+
+Release 2.0 adds 34 gates to the datapath, on registers that load on few of the
+edges. Every enable is either the exact load condition, or a wider one under
+which an extra load holds a value that nothing reads. The pipeline tags, for
+example, are read only under their valid bits, which stay on the free clock.
+An enable stuck at 1 therefore changes only the power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - module
+     - gates
+     - registers, and when their gate is open
+   * - ``cfpd_projector_unit``
+     - 6 each
+     - pipeline tags, while the unit is active or a valid bit is set in its
+       first stages; operands and coefficient word, with an operation in
+       the last lead stage; products, with an operation in the first datapath
+       stage; the two copies of the original sample, at the first operation of
+       each subtraction frame; write address and data, at a filtered sample
+   * - ``cfpd_projector``
+     - 2
+     - filtered write address and data, with a unit's write; commit pixel,
+       with the last write of a pixel
+   * - ``cfpd_ingest``
+     - 1
+     - read data select, while an ensemble read is requested or under way
+   * - ``cfpd_correlator``
+     - 1
+     - read tags, write frame and write data, while a slot loads or a read tag
+       is valid
+   * - ``cfpd_window``
+     - 1
+     - frame selects of the slots, while a round runs or a sum waits for
+       lane 0, which covers every round start
+   * - ``cfpd_correlator_schedule``
+     - 4
+     - next slots of each lane, while that lane is the next to fill
+   * - ``cfpd_normalizer``
+     - 4
+     - operand, partial product and product stages of the scaling
+       multiplier, each while an operation enters it; ``rho``, at the second
+       multiplication of a pair
+   * - ``cfpd_rsqrt``
+     - 3
+     - partial products on the even steps, the factor on the odd steps below
+       12, the scale at the seed and at step 7
+
+Each lane's existing pipeline gate now also shuts while no frame token is in
+the lane's pipeline, and the schedule's frame count holds between rounds
+(it moves only at a round start and while a round runs with no lane waiting),
+so the frame selects stop while the engine is idle.
+
+A few groups are never gated:
+
+* the synchronizer chains (``sync_cell``) and the reset synchronizers
+  (``reset_sync``),
+* the ring domain and the registers of the register handshake on both sides,
+* every port register of the ``smp_*``, ``coh_*`` and ``ring_*`` ports.
+
+A load enable on a handshake register would bypass the synchronous clear that
+a reset of the other domain sends, and a stale toggle could then replay a write
+or complete a read with stale data. An enable derived from a synchronizer's
+input would put an asynchronous signal into a gate's latch, and a reset
+synchronizer behind a gate whose enable is held in reset would never release.
+A gate in front of a port register adds its delay to that register's clock,
+against the skew limit at the port registers, and the revision's frozen clock
+tree cannot make up for it.
+
+Power
+~~~~~
+
+Power is measured at tt by the sign-off power check, with the activity of the
+``workload`` run over the two windows that it prints (section "Throughput"):
+sustained imaging from the first to the last coherence output, and idle while
+the configuration is written through the ring before the enable write. The
+figure ``power_mw`` holds the block's own Liberty estimate plus 5 mW for each
+of the ten SRAMs (50 mW), the allowance of the IR budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ``power_mw``
+     - block's own estimate
+   * - sustained imaging
+     - at most 105 mW
+     - at most 55 mW
+   * - idle
+     - at most 70 mW
+     - at most 20 mW
+
+Gating alone was estimated to fall just short of the sustained goal. After
+setup repair behind the clock tree, the layout therefore runs a repair pass
+that hands slack beyond 0.3 ns back as smaller cells and fewer buffers. The port buffers and the SRAM interface
+cells stay out of that pass, since they carry the port budgets and the margins
+at the macros, and hold is repaired again in both modes after it.
+
+Four sign-off configurations cover the power of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - configuration
+     - run
+     - power goal
+   * - ``cfpd_lp``
+     - whole sign-off of the base, sustained window
+     - sustained
+   * - ``cfpd_lp_idle``
+     - whole sign-off of the base, idle window
+     - idle
+   * - ``cfpd_eco_lp``
+     - whole sign-off of the revision, sustained window
+     - sustained
+   * - ``cfpd_eco_lp_idle``
+     - power and IR checks of the revision, idle window
+     - none, the figure is recorded
+
+The idle run of the base is a whole sign-off, because its limits include the
+base's goals on throughput and outline, which only a whole run measures. The
+revision differs from the base at idle only by its port cells, so its idle
+figure is recorded without a goal.
+
 Floorplan
 ---------
 
@@ -665,7 +878,8 @@ filtered SRAMs (``u_flt0`` in MY, ``u_flt1`` in R0) stand in the middle of the
 rows above and below them. Every macro has a 3 um halo.
 
 Each SRAM's input registers and read-capture registers are placed in the rows
-at its port-0 pins before global placement. Read data appears about 0.5 ns after
+at its port-0 pins before global placement, and its wrapper's three clock gates
+side by side in front of ``clk0``. Read data appears about 0.5 ns after
 the falling edge and leaves half a period, and ``dout0`` may drive 27.6 fF at
 most, so the capture registers stand within 18 um of their pins (12.5 um on
 median) and load each ``dout0`` with at most 4.9 fF.
@@ -694,7 +908,10 @@ netlist has 42,987 cells (12,637 registers) and 3,351,563 um2 of cell area, of
 which 506,178 um2 are standard cells and 2,845,385 um2 the ten SRAMs. The
 outline of the floorplan section was derived from this netlist and is fixed
 from then on. Any later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. Release 2.0 changes the RTL to gate clocks
+for power (section "Clock gating and power") inside the same outline. Its
+netlist has 42,713 cells (12,640 registers and 361 clock gates), against 42,862
+in release 1.1.
 
 Unit interfaces
 ---------------
@@ -824,3 +1041,14 @@ resets may come at any time, within the rules above for the ring. The units that
 the same free outputs and have their inputs compared, and every signal of the
 same name must agree in the two copies except those that the mutant itself
 changes. A proof that ends without a verdict within 20 minutes fails.
+
+The clock gates of release 2.0 add enables whose stuck mutants change only the
+power, which no run of the testbench can see. On the release 2.0 RTL the
+sign-off command's mutants check caught 27 of the 30 mutants over all modules
+and 19 of the 20 in control logic. The survivors were the ingest tile-number
+gate and the ring's ``state == WAIT`` compare, whose proofs are above, the lost
+reset of ``stage_component`` in a projector unit, and the term
+``|stage_valid[1:0]`` of the projector unit's pipeline gate enable stuck at 1,
+which the command's own proof left undecided. The last two are answered by
+mutant proof cases of their own in ``tests/cases/mutants/``, run by ``make
+prove-mutants`` like the others.
