@@ -50,6 +50,7 @@ signoff: views picture eco-views eco-picture
 	signoff run signoff/cfpd_eco_lp_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_lp_idle \
 		|| { echo "FAILED: idle power of cfpd_eco_lp"; failed=1; }; \
 	$(call own_check,check-sram-clock check-sram-clock-bad prove-sram-clock prove-sram-clock-bad); \
+	$(call own_check,prove-mutants prove-mutants-bad); \
 	$(call own_check,check-floorplan CHECK_STAGE=final); \
 	$(call own_check,check-equiv check-equiv-bad EQUIV_NETLIST=$(BASE_NETLIST) CHECKS_BUILD=$(BASE_CHECKS)); \
 	$(call own_check,check-xprop XPROP_NETLIST=$(BASE_NETLIST) CHECKS_BUILD=$(BASE_CHECKS)); \

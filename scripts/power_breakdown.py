@@ -1154,8 +1154,11 @@ def register_gating_table(run):
             raise InputError(f"{where(run.standard_cells)}: {cell} has no internal power on CLK")
         clock_energy[cell] = statistics.mean(lookup(entry["rise"], CLOCK_SLEW_NS) + lookup(entry["fall"], CLOCK_SLEW_NS)
                                              for entry in entries)
-    loads_of = {name: sum(1 for load, _ in design.loads.get(design.outputs(name)[0], [])
+    loads_of = {name: sum(1 for output in design.outputs(name)[:1] for load, _ in design.loads.get(output, [])
                           if load == "port" or design.kinds[load] != "physical") for name in run.tree}
+    for name in run.tree:
+        if not design.outputs(name):
+            print(f"note: clock tree cell {name} drives nothing", file=sys.stderr)
     groups = defaultdict(lambda: {"flops": 0, "power": 0.0, "pin": 0.0, "leaf": 0.0, "changes": 0.0, "edges": 0.0})
     still = defaultdict(list)
     for sink in run.sinks:
@@ -1278,7 +1281,7 @@ def repair_tables(run, threads):
 def clock_tables(run):
     design = run.design
     spef = os.path.join(run.folder, "parasitics", "tt_025C_1v80.spef")
-    nets = {design.outputs(name)[0]: name for name in list(run.tree) + list(run.gates)}
+    nets = {design.outputs(name)[0]: name for name in list(run.tree) + list(run.gates) if design.outputs(name)}
     caps = read_wire_caps(spef, set(nets))
     missing = set(nets) - set(caps)
     if missing:
@@ -1293,7 +1296,7 @@ def clock_tables(run):
     def clock_row(label, names):
         names = list(names)
         switched = sum(run.instances[name][2] for name in names)
-        wired = sum(on_wires[name] for name in names)
+        wired = sum(on_wires.get(name, 0.0) for name in names)
         return [label, count(len(names)), milliwatts(sum(run.instances[name][1] for name in names)),
                 milliwatts(switched), milliwatts(sum(run.instances[name][3] for name in names)), milliwatts(wired),
                 share(wired, switched)]
@@ -1310,7 +1313,7 @@ def clock_tables(run):
     # Leaf buffers
     tree_w = sum(run.power(name) for name in run.tree)
     leaves = [name for name in run.tree if run.sinks_of[name] and not any(
-        load in run.tree for load, _ in design.loads.get(design.outputs(name)[0], []))]
+        load in run.tree for output in design.outputs(name)[:1] for load, _ in design.loads.get(output, []))]
     rows = []
     for low, high in LEAF_BINS:
         names = [name for name in leaves if run.sinks_of[name] >= low and (high is None or run.sinks_of[name] <= high)]

@@ -1,0 +1,124 @@
+Layouts of release 2.0
+======================
+
+Release 2.0 builds both revisions again from the gated RTL. These runs decided
+the flow's power steps, the clock tree's bound and the structure of the SRAM
+clocks. Each layout run took about 1.5 minutes from synthesis to repair at
+eight threads. Power is sign-off's power check alone on the final layout (about
+five minutes), and slack and clock figures are sign-off's slack and clocks
+checks alone, so none of these is a whole sign-off. Power figures hold the
+50 mW SRAM allowance.
+
+Power recovery on the release 1.1 netlist
+-----------------------------------------
+
+The power record put 8,376 ``rebuffer`` cells at 7.09 mW, most of them on paths
+with slack to spare. Three trials on the ungated RTL of commit ``2a28ccd``, in
+scratch folders, looked for the cause before any setting went into the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - ``rebuffer`` cells after global placement
+     - setup at placement (ns)
+     - what it showed
+   * - flow as in release 1.0
+     - 8,322
+     - +1.156
+     - the buffers come from the limit repair inside timing-driven placement
+       (+6.32% of cell area in its first pass), not from setup repair
+   * - placement's own repair switched off
+     - 7,546
+     - +1.420
+     - detailed placement's limit repair puts nearly all of them back
+   * - slack given for area and power in placement and repair
+     - 8,334
+     - +0.573
+     - slack is spent, area and buffers stay
+   * - power-recovering repair behind the tree
+     - 8,284
+     - +0.455
+     - cell area down 0.5%, combinational power down about 1%
+
+Most of these buffers serve slew and capacitance limits, as the record
+suspected, so rank 3 is worth well under its 1.8 mW floor on this netlist. The
+flow keeps the power-recovering repair behind the tree, since it costs no
+limit, with a setup margin of 0.3 ns, the port buffers and SRAM interface cells
+left out, and hold repaired after it in both modes. The other two settings
+were dropped.
+
+Gated layouts
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - commit
+     - setup / hold (ns)
+     - clock-pin slew at tt
+     - port skew at ss
+     - hold into SRAMs at ff, derived
+     - sustained / idle (mW)
+   * - first gated layout, library's slew aim (162.8 ps)
+     - ``ab473a5``
+     - +0.340 / +0.070
+     - 124.5 ps
+     - 0.191 ns
+     - not run
+     - 103.46 / 57.62
+   * - slew aim 180 ps at ss
+     - ``6403f7f``
+     - +0.461 / +0.093
+     - 121.0 ps
+     - 0.200 ns
+     - +0.079 ns
+     - 103.40 / not run
+   * - clk0 gates on their input gates' leaf
+     - ``c0af9f4``
+     - +0.412 / +0.091
+     - 119.8 ps
+     - 0.226 ns
+     - +0.350 ns
+     - 103.54 / 57.60
+
+The first gated layout met both power goals at once, 103.46 mW against 105 and
+57.62 mW against 70. Its worst setup path ran between two gated groups of a
+projector unit, with the launch clock 0.32 ns later than the capture clock,
+since the tree builder balances gated branches coarsely.
+
+The clock tree's leaves are bounded by the slew at the clock pins. The first
+layout read 124.5 ps at tt at its worst pin against the bar of 150 ps, for the
+library's aim of 162.8 ps at ss, so an aim of 180 ps keeps the worst pin near
+140 ps at tt. The tree came out with 1,482 buffers on ``clk`` (1,427 before)
+and 1,073 leaves (1,098), and power moved by 0.06 mW. The clock gates' own
+small groups, not the slew, set most leaves, so rank 4 gained nothing that
+could be measured. The setting stays, because it holds the worst pin at ss to
+180 ps (194.8 before) and setup improved by 0.12 ns.
+
+The SRAM margin run on that layout found each macro's ``clk0`` 0.11 to 0.14 ns
+after its input registers' clock at ff, and hold into the macros at ff with
+the derived derates down to +0.079 ns (+0.107 in release 1.2). The gates stood
+side by side in front of ``clk0``, but the tree builder drove the input gate
+early, to balance the 36 registers behind it, and the ``clk0`` gate as a plain
+sink. After the tree, the flow now moves each ``clk0`` gate onto its input
+gate's leaf. ``clk0`` then leads the input registers by their own branch,
+0.09 to 0.14 ns at ff and 0.24 to 0.42 ns at ss, hold into the macros is
++0.350 ns and the read path gains 0.77 ns (+5.063 ns at ss with the derates).
+
+The revision, made by the north-pin script on the first gated layout, added 50
+cells and moved, resized or removed none.
+
+Equivalence check's planted case
+--------------------------------
+
+With the gated RTL, the planted case of the equivalence proof, the netlist's
+first two-input NAND turned into a NOR, ended undecided after the 600 s budget
+(exit 2) instead of on a difference. That gate sits in the correlator, and a
+NAND of the coherence output unit did the same: both differences show only
+after whole pixels, which the search does not reach, and 14 register bits of
+the normalizer's partial products have no partner. The case now changes the
+first NAND of the register ring, whose difference shows within one ring frame,
+and the proof ends NOT-EQUIVALENT (exit 1) in 3.5 minutes. The proof of the
+unchanged netlist ends EQUIVALENT as before.
