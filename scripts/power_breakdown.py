@@ -1081,7 +1081,8 @@ def sram_table(run):
     run.sram_idle = {}
     for name in run.sram_order:
         edges = run.pin_activity(name, "clk0")[0] / 2 * run.window_s
-        accesses = edges * (1 - run.pin_activity(name, "csb0")[1])
+        cycles = run.clock_toggles / 2 * run.window_s
+        accesses = min(cycles * (1 - run.pin_activity(name, "csb0")[1]), edges)
         pins = run.design.pins[name]
         clock1, select1 = run.design.constant(pins.get("clk1", "")), run.design.constant(pins.get("csb1", ""))
         if clock1 == "0" and select1 == "1":
@@ -1103,8 +1104,9 @@ def sram_table(run):
             "from the smp_data ports and its dout0 reaches the projector, while a filtered SRAM is written from the "
             "projector. "
             "Edges are rising edges of clk0 in the window (toggles a second over two, times the window). Port-0 "
-            "accesses are the edges times the share of time that csb0 is low. csb0 comes from a register of the "
-            "wrapper and changes only at the clock edge, so its low time in clock periods counts the access cycles. "
+            "accesses are the clk cycles of the window times the share of time that csb0 is low. csb0 comes from a "
+            "register of the wrapper and changes only at the clock edge, so its low time in clock periods counts the "
+            "access cycles, whether clk0 is gated or not. "
             "Tied off means csb1 high and clk1 low from tie cells.")
     return list_table("SRAMs (mW)", ["instance", "role", "Liberty", "adder", "clk0 edges", "port-0 accesses",
                                      "port-1 accesses", "edges without access"], rows, note)
