@@ -29,6 +29,8 @@ export SIGNOFF_SDC_DIR = /opt/signoff
 export NETLIST = $(FLOW_BUILD)/synth/$(TOP).v
 
 B = $(FLOW_BUILD)
+# Folder of the revision, which the files included below share
+ECO = build/eco_lp
 LAYOUT_COMMON = flow/cells.tcl flow/settings.tcl flow/lib.tcl flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(SDC_FUNC)
 
 .PHONY: timing clock-report all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE

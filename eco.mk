@@ -1,6 +1,6 @@
 # Revision of cfpd with the coherence port on the north edge, made by a script on the routed base database
 
-ECO = build/eco_lp
+ECO ?= build/eco_lp
 ECO_SDC_FUNC = eco/cfpd_eco_func.sdc
 ECO_SDC_SHIFT = eco/cfpd_eco_shift.sdc
 ECO_HANDOFF = $(ECO)/final

@@ -37,7 +37,7 @@ sram-margin-eco: $(SRAM_MARGIN)/eco.tsv
 	@column -t -s "$$(printf '\t')" $(<:.tsv=.clocks.tsv)
 
 # With the SRAM read arcs disabled no path leaves a macro, and the report must refuse to run. With one clk0 gate
-# 0.3 ns slower, hold into that macro misses the bar, which the report must name.
+# taking 0.6 ns, hold into that macro misses the bar, which the report must name.
 sram-margin-bad: $(B)/final.odb $(B)/spef/final.max.spef $(SRAM_DERATES)
 	@if (SRAM_MARGIN_CASE=tests/cases/sram_margin_faults.tcl $(call sram_margin_run,bad,$(B),$(SDC_FUNC))) > /dev/null; then \
 		echo "sram-margin-bad: the report ran without paths out of the macros"; exit 1; fi
@@ -46,7 +46,7 @@ sram-margin-bad: $(B)/final.odb $(B)/spef/final.max.spef $(SRAM_DERATES)
 	@rm -f $(SRAM_MARGIN)/bad.tsv.new $(SRAM_MARGIN)/bad.clocks.tsv.new
 	@echo "sram-margin-bad: the report refused the layout without read paths"
 	@if (SRAM_MARGIN_CASE=tests/cases/sram_margin_late_clk0.tcl $(call sram_margin_run,bad,$(B),$(SDC_FUNC))) > /dev/null; then \
-		echo "sram-margin-bad: the report passed a clk0 0.3 ns late"; exit 1; fi
+		echo "sram-margin-bad: the report passed a clk0 gate of 0.6 ns"; exit 1; fi
 	@grep -q "hold into the macros at ff of .* under 0.05 ns" $(SRAM_MARGIN)/bad.log || { tail -n 5 $(SRAM_MARGIN)/bad.log; \
 		echo "sram-margin-bad: FAILED, the report did not name the hold miss"; exit 1; }
 	@rm -f $(SRAM_MARGIN)/bad.tsv.new $(SRAM_MARGIN)/bad.clocks.tsv.new
