@@ -228,3 +228,73 @@ use ideal clocks.
      - 0
      - 48.9%; 127.6 mW sustained, 96.9 mW idle
      - release.rst
+   * - release 2.0 trials on the ungated RTL
+     - ``2a28ccd``
+     - placement and repair in scratch folders; placement repair off, slack for area, power recovery behind the tree
+     - +0.455 to +1.420 (placement)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,284 to 8,334 rebuffer cells; cell area -0.5% at best
+     - recovery.rst
+   * - first gated layout, ``cfpd_lp``
+     - ``ab473a5``
+     - final layout and views; sign-off power, slack, clocks and electrical checks alone
+     - +0.340
+     - 0
+     - +0.070
+     - 0
+     - 0 router
+     - 49%; 103.46 mW sustained, 57.62 mW idle; revision +50 cells
+     - recovery.rst
+   * - slew aim 180 ps, ``cfpd_lp``
+     - ``6403f7f``
+     - final layout; sign-off power, slack and clocks checks alone; SRAM margin
+     - +0.461
+     - 0
+     - +0.093
+     - 0
+     - 0 router
+     - 49%; 103.40 mW sustained; SRAM hold at ff +0.079 ns derived
+     - recovery.rst
+   * - clk0 gates on one leaf, ``cfpd_lp``
+     - ``c0af9f4``
+     - final layout; sign-off power, slack and clocks checks alone; SRAM margin
+     - +0.412
+     - 0
+     - +0.091
+     - 0
+     - 0 router
+     - 49%; 103.54 mW sustained, 57.60 mW idle; SRAM hold at ff +0.350 ns derived
+     - recovery.rst
+   * - sign-off 10, ``cfpd_lp``
+     - ``dfad5b6``
+     - recording run, PASS (29 checks), power over the sustained window, goal met
+     - +0.412
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 48.8%; 42,703 cells in synthesis; 103.54 mW sustained (goal 105)
+     - power.rst
+   * - sign-off 11, ``cfpd_lp_idle``
+     - ``dfad5b6``
+     - recording run, PASS (29 checks), power over the idle window, goal met
+     - +0.412
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 48.8%; 57.60 mW idle (goal 70)
+     - power.rst
+   * - sign-off 12, ``cfpd_eco_lp``
+     - ``dfad5b6``
+     - recording run, PASS (30 checks), frozen tree; idle run 12 beside it (power and IR alone)
+     - +0.412
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 48.8%; 48 cells added; 103.54 mW sustained, 57.60 mW idle
+     - power.rst

@@ -1,5 +1,126 @@
-Power of the release 1.1 layouts
-================================
+Power
+=====
+
+Release 2.0 gates the SRAM clocks and the datapath registers and rebuilds both
+revisions (specification, section "Clock gating and power"). Every figure below
+is at tt, 1.80 V and 25 C, from sign-off's power check on the routed netlist
+with its extracted parasitics and the activity of the final netlist's
+``test=workload`` run, over the windows that the bench prints. The tables come
+from ``scripts/power_breakdown.py`` (``make power-tables``), and glitches are
+not counted. Each total holds the 50 mW of the plan's 5 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - goal
+     - ``cfpd_lp``, release 2.0
+     - ``cfpd_eco_lp``, release 2.0
+     - release 1.2 baseline
+   * - sustained imaging
+     - at most 105 mW
+     - 103.54 mW (53.54 own)
+     - 103.54 mW (53.54 own)
+     - 127.63 mW (77.63 own)
+   * - idle, clocks running
+     - at most 70 mW
+     - 57.60 mW (7.60 own)
+     - 57.60 mW (7.60 own), no goal
+     - 96.9 mW (46.9 own)
+
+IR drop at the sustained power is 0.362% (6.52 mV) on the worst rail of
+``cfpd_lp`` against the 3% limit, fed at the ends of the met5 straps, and the same on ``cfpd_eco_lp``. The revision's 50 added cells at the
+coherence port draw under 0.01 mW, so both layouts give the same figures to the hundredth of a milliwatt.
+
+Sustained power
+~~~~~~~~~~~~~~~
+
+The projector (21.08 mW with its share of the repair buffers) now leads,
+followed by the correlation array (12.33 mW) and the clock trees (10.28 mW).
+The ten SRAMs take 5.31 mW of their own Liberty power, against 22.84 mW in
+release 1.2, and every ``clk0`` edge in the window carries an access.
+
+.. include:: power/cfpd_lp_sustained.rst
+
+The revision's tables are in ``runs/power/cfpd_eco_lp_sustained.rst``.
+
+Idle power
+~~~~~~~~~~
+
+With ``enable`` clear nothing is accessed. The SRAMs draw 0.18 mW of leakage
+and the combinational logic 0.01 mW. What remains is the part of the clock
+trees above the gates (4.74 mW), the 361 gates themselves (0.80 mW) and the
+clock pins of the registers that stay on the free clock (1.86 mW with the
+flip-flops' leakage): the port registers, synchronizers, the ring domain, the
+handshake and the state of each unit. The gated subtrees draw 0.01 mW. In
+release 1.2 the same window took 46.9 mW of the block's own estimate, 22.8 mW
+of it in the SRAMs. IR drop at idle is 0.219% (3.94 mV) on ``cfpd_lp``.
+
+.. include:: power/cfpd_lp_idle.rst
+
+What each rank saved
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own estimate while imaging fell by 24.09 mW, from 77.63 to
+53.54 mW. The split below compares the kinds of the two power tables, so it
+takes each rank's share as the change of the kinds that it acts on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 16 16 28
+
+   * - rank
+     - change
+     - estimate (1.2)
+     - measured
+     - by
+   * - 1
+     - SRAM clocks gated by the registered request
+     - 17.5 mW
+     - 17.53 mW
+     - SRAM Liberty power, 22.84 to 5.31 mW
+   * - 2
+     - clock gates on datapath registers, frame count held between rounds
+     - up to 6.7 mW
+     - 6.1 mW
+     - flip-flops 20.94 to 16.71 mW and clock trees 12.47 to 10.28 mW, less
+       0.30 mW for the 64 added gates (0.76 to 1.06 mW); the SRAM wrappers'
+       own registers are in it too
+   * - 3
+     - power-recovering repair behind the tree
+     - 1.8 to 3.7 mW
+     - 0.44 mW
+     - combinational cells 20.63 to 20.19 mW; ``rebuffer`` cells 7.09 to
+       6.90 mW
+   * - 4
+     - leaves bounded by the clock-pin slew
+     - 1 to 2 mW
+     - under 0.1 mW
+     - the trial of runs/recovery.rst, 103.46 to 103.40 mW
+
+Rank 1 met its estimate to the tenth of a milliwatt, since the SRAM Liberty
+charges a cycle's ``clk0`` energy on each edge whatever ``csb0`` is, and the
+gate now passes exactly the access edges. Rank 2 came close to its upper bound
+because the gates also stop registers that were counted as changing on more
+than a quarter of their edges (the projector units' pipeline while idle, the
+lanes' pipelines between rounds). Rank 3 fell short: most ``rebuffer`` cells
+serve the slew and capacitance limits, not setup, and the pass that hands
+slack back can only size them down (run record "Layouts of release 2.0"). The
+hold buffers that repair adds after it (206 cells) draw 0.02 mW. Rank 4 found
+no larger leaves to build, because the 360 gates' own groups, not the slew,
+set most of them.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM Liberty is typical only, so the SRAM figures are estimates. Glitch
+power is left out, since the activity comes from a simulation without cell
+delays. The figures rest on one workload. The split by rank is read from the
+kinds of the two tables, not from separate layouts for each rank.
+
+
+Release 1.2: the release 1.1 layouts
+------------------------------------
 
 Until release 1.1 the power check of sign-off took the whole ``test=workload``
 run, 684.8 us, of which the configuration through the ring takes 407 us with the
@@ -50,8 +171,8 @@ estimate is 77.6 mW sustained and 46.9 mW idle, of which the ten SRAMs take
 ends of the met5 straps, and the same on ``cfpd_eco_lags``. Idle, the drop is 0.333% (6.00 mV) on
 both.
 
-Sustained power
----------------
+Sustained power, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The workload runs K = 2 with ``coh_ready`` high and gives one pixel every 812
 cycles. In the sustained window the projector (22.7 mW with its share of the
@@ -69,8 +190,8 @@ They differ from the base's only by the revision's 50 more cells at the
 coherence port (34 ``eco_port`` buffers and 16 repair buffers), which draw
 under 0.01 mW together, so both layouts give 127.6 mW and 96.9 mW.
 
-Idle power
-----------
+Idle power, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``enable`` clear nothing is accessed, and the combinational logic draws
 0.5 mW. What remains is clocked: the SRAMs (22.8 mW), the flip-flops' clock pins
@@ -79,7 +200,7 @@ With ``enable`` clear nothing is accessed, and the combinational logic draws
 .. include:: power/cfpd_lags_idle.rst
 
 Recovery plan
--------------
+~~~~~~~~~~~~~
 
 No design change is made in this release. The causes below are ranked by their
 estimated saving in the sustained window, from the tables above. Each estimate
@@ -160,8 +281,8 @@ each SRAM is an allowance for the supply grid, so it stays in the IR check and
 is not part of any saving. The next release carries out the plan against a
 power goal.
 
-What was not checked
---------------------
+What was not checked in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SRAM Liberty is typical only, so the SRAM figures are estimates, and the
 power of an SRAM edge without access rests on that Liberty alone. Glitch power

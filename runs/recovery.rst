@@ -122,3 +122,46 @@ the normalizer's partial products have no partner. The case now changes the
 first NAND of the register ring, whose difference shows within one ring frame,
 and the proof ends NOT-EQUIVALENT (exit 1) in 3.5 minutes. The proof of the
 unchanged netlist ends EQUIVALENT as before.
+
+Recording run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit ``dfad5b6`` took 109
+minutes. The sign-off command gave SIGNOFF PASS for ``cfpd_lp`` (29 checks),
+``cfpd_lp_idle`` (29) and ``cfpd_eco_lp`` (30, frozen included), and the
+revision's idle run passed power and IR. The run ended ``make signoff:
+FAILED`` on these own checks:
+
+- ``sensitive-nets-base`` and ``sensitive-nets-eco``: three nets of the reset
+  trees over the bump bound for nets that stand high (0.37 of VDD)::
+
+      check: limit FAILED: net1235 (tree): bump 0.495 VDD over 0.37, needs a non-default rule
+      check: limit FAILED: net7215 (tree): bump 0.470 VDD over 0.37, needs a non-default rule
+      check: limit FAILED: net13695 (tree): bump 0.394 VDD over 0.37, needs a non-default rule
+
+  Release 1.1 gave nine such nets twice the spacing in its edit, which the new
+  implementation does not do. A trial in a scratch folder gave all 216 nets of
+  the reset trees twice the spacing before global routing: setup rose to
+  +0.577 ns at ss in the flow's timer, and two nets stayed over the bound
+  (``net7215`` at 0.415, ``net10128`` at 0.509). The trial was not taken
+  into the flow, and the item stays open.
+- ``check-timing`` and ``eco-check-timing``: the flow's timer reads hold at ss
+  into the sample-port registers up to 0.122 ns better than sign-off
+  (``u_ingest.beat_data[5]``: +0.584 ns against +0.440 ns), against the 50 ps
+  tolerance; setup agrees within 3 ps. The port budgets count from a register
+  chosen over the corners that a session holds, so a trial timed each corner
+  in a session of its own. That closed the gap at ff (from +0.012 ns to 0) but
+  left +0.143 ns at ss, so the cause lies elsewhere, and the item stays open.
+- ``sram-margin-bad``: its late ``clk0`` case did not plant the fault (run
+  record "SRAM derates from the kit's flip-flops"). Corrected after the run.
+- ``power-tables``: its prerequisites named the revision's folder before make
+  had read it. Corrected after the run, and the tables of ``runs/power.rst``
+  come from this run's outputs.
+
+Every other own check passed: the SRAM clock rule and its proof with their
+planted cases, the five mutant proofs and their five planted counterparts,
+the floorplan and scan targets, the equivalence of both final netlists with
+the RTL and of the revision with the base, with their planted gates, the
+four-state reset check, the scan shift through nine chains, the SRAM margin
+run on both layouts, the pin check and change count of the revision, and the
+layout digests.

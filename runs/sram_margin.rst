@@ -133,6 +133,85 @@ the rerouted neighbours move every figure by 5 ps or less: the worst read at ss
 reads +3.833 ns with the derived derate, and hold into the macros at ff
 +0.107 ns.
 
+Release 2.0
+-----------
+
+In release 2.0 each macro's ``clk0`` comes from its own clock gate, and the
+wrapper's input registers from a second gate on the same leaf (run record
+"Layouts of release 2.0"). ``flow/sram_margin.tcl`` now also fails when hold
+into the macros at ff with the derived derates is under +0.05 ns, and lists
+each macro's ``clk0`` against its input registers' clock, taken from the two
+clock network delays of the worst hold path into its pins.
+``make sram-margin-bad`` plants a second case, in which one ``clk0`` gate
+takes 0.3 ns at every corner, and the report must name the hold miss.
+
+.. list-table:: ``cfpd_lp`` (commit ``c0af9f4``)
+   :header-rows: 1
+
+   * - group
+     - corner
+     - check
+     - as constrained (ns)
+     - derived derates (ns)
+   * - into the macros
+     - ss
+     - setup
+     - +9.823
+     - +9.656
+   * - into the macros
+     - ss
+     - hold
+     - +1.083
+     - +1.083
+   * - into the macros
+     - ff
+     - setup
+     - +11.078
+     - +11.078
+   * - into the macros
+     - ff
+     - hold
+     - +0.378
+     - +0.350
+   * - out of the macros
+     - ss
+     - setup
+     - +5.460
+     - +5.063
+   * - out of the macros
+     - ss
+     - hold
+     - +5.558
+     - +5.558
+   * - out of the macros
+     - ff
+     - setup
+     - +5.388
+     - +5.388
+   * - out of the macros
+     - ff
+     - hold
+     - +6.077
+     - +5.968
+
+``clk0`` leads its input registers' clock by 0.24 to 0.42 ns at ss and 0.09
+to 0.14 ns at ff on every macro, so data leaves the input registers after the
+macro has sampled the last access. That is what lifts hold into the macros at
+ff from +0.107 ns in release 1.2 to +0.350 ns. The read path starts at the same
+earlier ``clk0`` and gains 1.2 ns at ss. At the derived derate the read takes
+about 0.84 ns instead of 0.44 ns, and it would use up the slack only at about 14.7
+times the typical read delay. Hold into the macros holds as long as the
+macro's hold time at ff stays below +0.322 ns.
+
+``cfpd_eco_lp`` gives the same figures to the picosecond, since the revision
+changes no path to or from a macro, and ``clk0`` leads the input registers by
+the same 0.087 to 0.421 ns. In the recording run the late ``clk0`` case failed to
+plant its fault: the annotation named no scene, which a session with several
+scenes refuses (STA-0103), so the report stood unchanged and the bad case
+failed. The case now gives the gate 0.6 ns in every scene, 0.3 ns being close
+to the gate's own delay at ss, and the report fails at -0.154 ns of hold and
+names the miss.
+
 What was not checked
 --------------------
 
