@@ -259,14 +259,13 @@ Release 2.0: power recovery
 ---------------------------
 
 The clock gating and the power-recovering repair of release 2.0 change the
-RTL, the clock tree and the layout flow, so they were reviewed before design
-work by one reviewer who had the requirements, the plan's section on the
-release, the locked limits, the power record of release 1.2 and the sources of
-the SRAM wrapper, the clock gate and the SRAM model. The rows below are that
-review's findings, and the specification's section "Clock gating and power"
-holds the fixes. Bench runs and proofs are those of the release 2.0 RTL.
-Where the result says "not run yet", the covering run needs the release 2.0
-layouts and has not been made.
+RTL, the clock tree and the layout flow. The plan's release 2.0 section was
+reviewed against the requirements, the locked limits, the power record of
+release 1.2 and the sources of the SRAM wrapper, the clock gate and the SRAM
+model before design work. The rows below are the findings, and the
+specification's section "Clock gating and power" holds the fixes. Bench runs
+and proofs are those of the release 2.0 RTL, and the layout results are those
+of the recording runs (sign-offs 10 to 12 in the table of runs).
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +291,8 @@ layouts and has not been made.
        locked limits file names it.
      - the whole ``cfpd_lp_idle`` run of ``make signoff``, ending SIGNOFF
        PASS with its goals item at ``power_mw`` at most 70
-     - not run yet
+     - sign-off 11: ``cfpd_lp_idle`` SIGNOFF PASS, 29 checks, goals item
+       ``power_mw`` 57.60 (at most 70); the revision's idle run 57.60 mW
    * - P2
      - Gating every register that loads on few edges takes in the
        synchronizers, the reset synchronizers, the ring domain and the port
@@ -310,8 +310,9 @@ layouts and has not been made.
        ``test=ring_reset``, ``test=main_reset`` and ``test=resets`` on the RTL
        and both netlists (sign-off ``gatesim``); skew at the port registers at
        ss and ff on both revisions
-     - crossing entries unchanged; the three runs pass on the RTL; netlists,
-       ``crossings`` and skew not run yet
+     - crossing entries unchanged; sign-offs 10 to 12: ``crossings`` 8 of 8,
+       ``gatesim`` 24 of 24 (all twelve runs on both netlists), port register
+       skew 0.226 ns at ss, 0.111 ns at tt, 0.081 ns at ff (at most 0.5)
    * - P3
      - The thinnest hold margin of the block is into the SRAM inputs at ff
        (``u_correlator.u_flt0`` address bit 7, +0.135 ns as constrained and
@@ -328,7 +329,9 @@ layouts and has not been made.
        macros at ff, read setup at ss, each ``clk0`` against its input
        registers' clock at ss and ff); ``make sram-margin-bad`` with one
        ``clk0`` gate 0.3 ns slower
-     - not run yet
+     - ``cfpd_lp``: hold into the macros at ff +0.350 ns derived, read at
+       ss +5.063 ns, ``clk0`` 0.09 to 0.14 ns ahead of the input registers at
+       ff; planted late ``clk0`` refused. ``cfpd_eco_lp``: the same figures.
    * - P4
      - The new enables each give a stuck mutant that changes only power. The
        bench is locked, so no test can be added, and two such survivors would
@@ -351,8 +354,9 @@ layouts and has not been made.
      - rule holds in 12 of 12 runs and in the proof, both planted cases fail
        both checks; mutants 27 of 30 and 19 of 20, with one gate-enable
        survivor (``|stage_valid[1:0]`` of the projector unit's pipeline gate
-       stuck at 1, left undecided by the command's proof). Its proof case and
-       that of ``stage_component``'s lost reset not run yet
+       stuck at 1, left undecided by the command's proof). Both have proof cases
+       (``projector_pipeline_gate``, ``projector_stage_component``), which
+       end equivalent, and their planted counterparts are refused
    * - P5
      - Ranks 1 and 2 of the recovery plan in the run record "Power of the
        release 1.1 layouts" come to about 53 mW against the 55 mW of the
@@ -364,7 +368,8 @@ layouts and has not been made.
        setup repair behind the clock tree it hands slack beyond 0.3 ns back as
        smaller cells and fewer buffers.
      - the sustained ``power_mw`` of ``cfpd_lp`` and ``cfpd_eco_lp``
-     - not run yet
+     - 103.54 mW on both (goal 105); the pass itself saved 0.44 mW (run
+       record "Power")
    * - P6
      - Larger leaf clusters press the clock-pin slew at tt and the skew limit
        at the port registers.
@@ -372,7 +377,8 @@ layouts and has not been made.
      - The size of the leaves is bounded by the slew at the clock pins at tt
        and by the skew limit at the port registers.
      - slew and port register skew items of both revisions
-     - not run yet
+     - clock-pin slew at tt 119.8 ps (at most 150), port register skew
+       0.226 ns at ss (at most 0.5), on both revisions
    * - P7
      - Removing buffers after hold repair shortens short paths, and hold at
        ff had +0.097 ns in sign-off 5.
@@ -380,4 +386,5 @@ layouts and has not been made.
      - Hold is repaired again in both modes after the pass, and the port
        buffers and the SRAM interface cells stay out of it.
      - hold items at ss and ff in both modes, on both revisions
-     - not run yet
+     - hold +0.091 ns at ff in both modes on both revisions (+0.357 ns at
+       ss)

@@ -2,32 +2,29 @@ Integration notes
 =================
 
 ``cfpd`` is delivered as one flat hard macro in two revisions. The base
-revision ``cfpd`` has the coherence port on the east edge and closes to the
-base port budgets. The revision ``cfpd_eco`` moves the coherence port to the
-north edge for the top level's scan converter and closes to the narrower
-budgets, and it was made from the routed base by a scripted ECO that changes
-nothing else. This page is for the chip team that places, feeds and times
-either of them. The ports and their behaviour are in "Interface of the
-coherence engine", the floorplan in the specification (section "Floorplan"),
-and the revision in "Revision with the coherence port on the north edge".
+revision has the coherence port on the east edge and closes to the base port
+budgets. The revision moves the coherence port to the north edge for the top
+level's scan converter and closes to the narrower budgets, and it is made from
+the routed base by a scripted ECO that changes nothing else. This page is for
+the chip team that places, feeds and times either of them. The ports and their
+behaviour are in "Interface of the coherence engine", the floorplan in the
+specification (section "Floorplan"), and the revision in "Revision with the
+coherence port on the north edge".
 
-Release 1.1 adds the LAGS register to both revisions by a functional ECO on
-their routed 1.0 layouts. The release 1.1 layouts are ``cfpd_lags`` (from
-``cfpd``) and ``cfpd_eco_lags`` (from ``cfpd_eco``). Their ports, pins,
-outline, clock trees and every 1.0 cell stay as they were, so a top level
-built around a 1.0 view takes the 1.1 view in its place. What changes for
-integration is below under "Release 1.1".
+Release 2.0 is a new implementation of both revisions from the clock-gated RTL
+of the release 1.1 function: ``cfpd_lp`` (base) and ``cfpd_eco_lp``
+(revision). Its ports, pins, outline, register map and timing budgets are
+those of release 1.1, so a top level built around a release 1.1 view takes the
+release 2.0 view in its place, but every cell and the clock trees are new.
+What changes for integration is below under "Release 2.0".
 
 Views
 -----
 
-``make views`` builds the base's views into ``build/flow/final/`` and
-``make eco-views`` the revision's into ``build/eco/final/``, each from the
+``make views`` builds the base's views into ``build/lp/final/`` and
+``make eco-views`` the revision's into ``build/eco_lp/final/``, each from the
 committed sources (the revision's from the base's routed database, which make
-builds first). ``make lags-views`` builds the release 1.1 views into
-``build/lags/base/final/`` (``cfpd_lags``) and ``build/lags/eco/final/``
-(``cfpd_eco_lags``), after the 1.0 databases that they start from. Every
-folder holds the same files.
+builds first). Both folders hold the same files.
 
 .. list-table::
    :header-rows: 1
@@ -76,15 +73,15 @@ and the views leave that derate out with the others.
 
 The SRAM macros have Liberty data at tt, 1.8 V and 25 C only, and the
 constraints derate them by just 10%. Every path into and out of the macros
-was therefore also timed with derates from the kit's flip-flops: 2.089 on the
+is therefore also timed with derates from the kit's flip-flops: 2.089 on the
 read delay at ss, 0.619 at ff, and the macro's setup and hold times grown by
-0.167 ns at ss and 0.028 ns at ff. The worst slacks were +3.831 ns on the read
-data at ss and +0.107 ns hold into the macros at ff, the same in both 1.0
-revisions and within 5 ps in both release 1.1 layouts (run record "SRAM
-derates from the kit's flip-flops"). These are estimates. The read path is met up to about 11.9
-times the typical read delay, and hold into the macros while the macro's hold
-time at ff stays below +0.079 ns, so an SRAM model at ss and ff can be judged
-against those limits.
+0.167 ns at ss and 0.028 ns at ff. On ``cfpd_lp`` the worst slacks are
++5.063 ns on the read data at ss and +0.350 ns hold into the macros at ff
+(run record "SRAM derates from the kit's flip-flops", section "Release
+2.0"). These are estimates. The read path is met up to about 14.7 times the
+typical read delay, and hold into the macros while the macro's hold time at ff
+stays below +0.322 ns, so an SRAM model at ss and ff can be judged against
+those limits.
 
 Pins
 ----
@@ -296,13 +293,13 @@ assumes those feed points, and adds 5 mW for each SRAM to its own power.
 Power
 -----
 
-The figures below are those of the release 1.1 layouts at tt, 1.80 V and 25 C,
+The figures below are those of the release 2.0 layouts at tt, 1.80 V and 25 C,
 from the sign-off command's power check on the routed netlist with extracted
 parasitics and the activity of the bench's workload (K = 2, ``coh_ready``
 high). Sustained power is taken from the first to the last coherence output,
 while the engine turns out one pixel every 812 cycles. Idle power is taken
 while both clocks run with ``enable`` clear and the configuration is written
-through the ring. Both layouts give the same figures within 0.1 mW.
+through the ring. Both layouts give the same figures within 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -312,28 +309,33 @@ through the ring. Both layouts give the same figures within 0.1 mW.
      - logic and clock trees
      - block (Liberty estimate)
      - with 5 mW for each SRAM
+     - goal
      - IR drop, worst rail
    * - sustained imaging
-     - 22.8 mW
-     - 54.8 mW
-     - 77.6 mW
-     - 127.6 mW
-     - 0.409% (7.4 mV)
+     - 5.31 mW
+     - 48.23 mW
+     - 53.54 mW
+     - 103.54 mW
+     - at most 105 mW
+     - 0.362% (6.5 mV)
    * - idle, clocks running
-     - 22.8 mW
-     - 24.1 mW
-     - 46.9 mW
-     - 96.9 mW
-     - 0.333% (6.0 mV)
+     - 0.18 mW
+     - 7.42 mW
+     - 7.60 mW
+     - 57.60 mW
+     - at most 70 mW
+     - 0.219% (3.9 mV)
 
-The SRAM Liberty is typical only, and charges every clock edge alike whether
-the macro is selected or not. Since the SRAM clocks are not gated, each macro
-draws 2.28 mW whenever ``clk`` runs, which is why the SRAM share is the same
-in both states (29% of the sustained estimate). The chip plan's 5 mW for each
-SRAM is an allowance for the supply grid, not a measured figure, so the IR-drop
-column includes it. The IR limit is 3% per rail. The breakdown by unit and kind,
-and the plan to recover power, are in the run record "Power of the release 1.1
-layouts".
+The SRAM Liberty is typical only, and charges a cycle's clock energy on every
+``clk0`` edge. Since release 2.0 passes ``clk0`` only on access cycles, the
+SRAMs' own power follows their accesses: the two filtered SRAMs, accessed on
+60 to 63% of the cycles while imaging, take 2.82 mW, and the eight ensemble
+SRAMs 2.49 mW. Idle, the SRAMs draw only leakage. Release 1.2 measured 22.8 mW
+in the SRAMs in both states. The chip plan's 5 mW for each SRAM is an
+allowance for the supply grid, not a measured figure, so the IR-drop column
+includes it. The IR limit is 3% per rail. Idle, most of what remains is the
+clock tree above the clock gates (4.74 mW). The breakdown by unit and kind,
+and what each step of the recovery saved, are in the run record "Power".
 
 Clocks, resets and test
 -----------------------
@@ -350,13 +352,15 @@ for cell.
      - ss, min / mean / max (ns)
      - ff, min / mean / max (ns)
    * - ``clk``
-     - 2.838 / 3.063 / 3.178
-     - 1.069 / 1.153 / 1.197
+     - 2.579 / 3.250 / 3.484
+     - 0.944 / 1.199 / 1.255
    * - ``ring_clk``
-     - 1.288 / 1.304 / 1.317
-     - 0.464 / 0.473 / 0.482
+     - 1.417 / 1.426 / 1.434
+     - 0.520 / 0.530 / 0.541
 
-With the 5% derates the ``clk`` latency spans 2.697 to 3.336 ns at ss. The
+The earliest ``clk`` sinks are the 360 clock gates, reached 2.177 to 2.931 ns
+after the port at ss. With the 5% derates the ``clk`` latency spans 2.450 to
+3.659 ns at ss. The
 port budgets count from the mean arrival at the port registers:
 
 .. list-table::
@@ -388,6 +392,28 @@ Scan has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``scan_en`` high, and the scan ports have 20 ns on each side. ``scan_mode`` must
 be low in functional use, since it takes both resets straight from the pins.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps the function, ports, pins, outline and budgets of release
+1.1 and recovers power by clock gating (specification, section "Clock gating
+and power"). For the chip team the changes are these.
+
+- Each SRAM's ``clk0`` toggles only on the cycles on which the macro is
+  accessed, so no clock edge reaches an idle macro. Between accesses the
+  macro's inputs hold their last values with ``csb0`` high, and ``dout0``
+  holds its last read word. A chip-level power or IR analysis that assumes an
+  SRAM clock edge every cycle overstates the block's SRAM power.
+- Datapath registers of every unit load through clock gates that open only
+  when the registers are needed. While ``enable`` is clear and the
+  configuration is written through the ring, nearly the whole tree below the
+  gates stands still.
+- The clock trees are new. The insertion delays and port-register arrivals
+  under "Clocks, resets and test" are those of ``cfpd_lp``, and the revision
+  keeps its base's trees cell for cell.
+- Scan is unchanged for the tester: every clock gate opens in shift mode, and
+  the gated registers stay in the same nine chains.
+
 Release 1.1
 -----------
 
@@ -416,15 +442,6 @@ A master that read 0x03 under release 1.0 got code 1 with data 0, and a write
 there was refused. Under release 1.1 a read gives code 0 with M, and a write
 while idle with 1 to 6 in bits 2:0 is taken.
 
-Both release 1.1 layouts keep the ports, pins, outline and clock trees of their
-1.0 layouts, and every 1.0 cell in its place and size. Each adds 66 cells next
-to the logic that they read: the three register bits, 35 cells of patch logic,
-24 repair buffers and 4 antenna diodes. The register bits hang on an existing
-leaf buffer of ``clk`` (``clkbuf_leaf_162_clk``), so the insertion delays above
-hold as they are, and they sit in scan chain 2, which grows from 1,569 to
-1,572 flops. Nine nets of the reset trees were routed again with twice the
-layers' spacing (run record "Nets into asynchronous resets and the SRAMs").
-
-The views of the release 1.1 layouts are the files listed under "Views", in
-``build/lags/base/final/`` and ``build/lags/eco/final/``, with the constraints
-of their 1.0 revisions.
+The release 1.1 layouts ``cfpd_lags`` and ``cfpd_eco_lags`` were made by a
+functional ECO on the routed 1.0 layouts. They rebuild and sign off from their
+own commit, and this tree builds release 2.0 alone.

@@ -452,9 +452,9 @@ Both clocks enter on the south edge between the middle SRAMs of the south row,
 and each drives a tree of plain inverters and buffers (``inv_*`` and ``buf_*``,
 drives 2 to 16). ``clk`` reaches every register and SRAM of the main domain
 and 360 clock gates. Most gates are clocked ahead of the registers, and their
-own subtrees make up the difference. The three gates of each SRAM wrapper are
-the exception: they stand beside the macro's ``clk0`` pin and share one leaf
-(section "Clock gating and power"). ``ring_clk`` has one clock gate.
+own subtrees make up the difference. The ``clk0`` gate and the input gate of
+each SRAM wrapper are the exception: they stand beside the macro's ``clk0`` pin
+and share one leaf (section "Clock gating and power"). ``ring_clk`` has one clock gate.
 
 The clkbuf and clkinv cells are left out because their stages are slower at
 the slow corner. When every cell of the built tree is replaced by the clock
@@ -687,8 +687,11 @@ as much as the hold margin that the macro inputs had at ff before gating (run
 record "SRAM derates from the kit's flip-flops"). We keep that margin by
 structure. The input registers run on a
 gate of the same cell, and the layout fixes the wrapper's gates side by side in
-front of the macro's ``clk0`` pin before global placement, so the macro's clock
-and its input registers' clock leave one leaf of the tree. Hold into the macros
+front of the macro's ``clk0`` pin before global placement. The tree builder
+drives the input gate early, to balance the registers behind it, and would
+drive the ``clk0`` gate as a plain sink, so after the tree the flow moves the
+``clk0`` gate onto the input gate's leaf. The macro's clock then leads its
+input registers by their own branch. Hold into the macros
 at ff with the derived SRAM derates must be at least +0.05 ns. The SRAM margin
 run (``make sram-margin`` on the base, ``make sram-margin-eco`` on the revision)
 fails below that and lists each macro's ``clk0`` against its input registers'
