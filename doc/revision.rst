@@ -3,8 +3,9 @@ Revision with the coherence port on the north edge
 
 The top level moves the scan converter, which takes the coherence bus, to the
 block's north side and tightens the budgets of both streaming ports. The
-revision ``cfpd_eco`` serves that floorplan. It has the same RTL, the same
-clock trees and the same placement as the base ``cfpd``, and differs only in
+revision serves that floorplan (``cfpd_eco_lp`` in release 2.0, made from the
+base ``cfpd_lp``). It has the same RTL, the same clock trees and the same
+placement as the base, and differs only in
 where the 34 coherence pins stand and in the buffers that drive them. Both
 revisions are delivered, because the top's floorplan still waits for its
 neighbour's approval.
@@ -39,7 +40,11 @@ get a buf_2 beside them to keep their slew in the limit.
      - 0
 
 The requirement allows 300 changed cells, counted over added, moved, resized
-and removed cells together, and the revision uses 50.
+and removed cells together, and the revision used 50 in release 1.0. On the
+release 2.0 base the same script adds the 34 port buffers and 14 slew buffers,
+48 cells by sign-off's count, and the router's antenna repair 2 diodes; no
+cell moves or changes size, and the frozen check finds the clock tree
+unchanged.
 
 Budgets
 -------
@@ -54,7 +59,8 @@ The revision's constraints (``eco/cfpd_eco_func.sdc`` and
 
 At ss the coherence outputs keep 2.83 ns of slack at 5.5 ns, the sample inputs
 2.67 ns at 6.1 ns and ``coh_ready`` 2.10 ns, by the sign-off timing of the
-revision in ``runs/eco.rst``.
+release 1.0 revision in ``runs/eco.rst``. In release 2.0 the coherence outputs
+keep 2.835 ns at ss (sign-off 12).
 
 How it is made
 --------------

@@ -44,3 +44,46 @@ clock gates as enables. The sign-off command still counts the three as
 survivors, since it does not read these proofs. The new ``resets`` check stops
 ``clk`` for a few cycles, which the interface does not forbid but does not
 name as normal use either.
+
+Release 2.0
+-----------
+
+The sign-off command's mutants check on the gated RTL (sign-offs 10 to 12,
+commit ``dfad5b6``, and before layout) caught 27 of 30 and 19 of 20, with
+one of the 30 proved equivalent by the command. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - answer
+   * - 7, all
+     - ``write_half == 1'(half)`` stuck at 1 in the enable of
+       ``u_ingest.g_half_tile[0].u_tile_gate`` (release 1.0)
+     - proof case ``ingest_tile_gate``, equivalent
+   * - 23, all
+     - ``u_projector.g_unit[1].u_unit.stage_component`` never reset
+     - proof case ``projector_stage_component``, equivalent (72 s)
+   * - 24, all
+     - ``u_ring.state[0]`` stuck at 0 in the logic of ``answer_seen``
+       (release 1.0)
+     - proof case ``ring_answer_seen``, equivalent (736 s)
+   * - 108, control
+     - ``|stage_valid[1:0]`` stuck at 1 in the enable of
+       ``u_projector.g_unit[2].u_unit.u_pipeline_gate``
+     - proof case ``projector_pipeline_gate``, equivalent (150 s)
+
+Draw 108 is the only mutant of a new clock-gate enable in the draw. Its extra
+loads reach pipeline tags that are read only under their valid bits, but the
+command's proof, a miter of the whole design with signal correspondence and
+20 s of CPU, left it undecided, so it counts as a survivor rather than as
+proved. The project's proof works on ``cfpd_projector_unit`` alone, from a
+start of zeros with every input free and ``scan_en`` low, by k-induction at
+depth 10, and also asserts every same-named internal signal equal. The new
+planted counterparts, ``projector_pipeline_issue`` (the ``active`` term
+dropped from the same enable) and ``projector_stage_valid`` (``stage_valid``
+without reset), are refused at steps 2 and 6. The proof script now applies
+patches without fuzz, maps memories before it removes clock gates, and can
+free a register's start value (``free_init``), without which a lost reset
+would be checked only from the reset value.

@@ -148,10 +148,16 @@ FAILED`` on these own checks:
 - ``check-timing`` and ``eco-check-timing``: the flow's timer reads hold at ss
   into the sample-port registers up to 0.122 ns better than sign-off
   (``u_ingest.beat_data[5]``: +0.584 ns against +0.440 ns), against the 50 ps
-  tolerance; setup agrees within 3 ps. The port budgets count from a register
-  chosen over the corners that a session holds, so a trial timed each corner
-  in a session of its own. That closed the gap at ff (from +0.012 ns to 0) but
-  left +0.143 ns at ss, so the cause lies elsewhere, and the item stays open.
+  tolerance. Setup on the same port paths reads 0.159 ns worse in the flow,
+  so the flow counts the sample ports' budget from a later reference. The
+  port budgets count from the register whose clock arrival lies nearest the
+  mean: sign-off times one corner a session and picks
+  ``u_correlator.u_window.g_slot[4].g_frame[11].word[21]`` at ss, while the
+  flow's session holds ss and ff and picks
+  ``u_registers.g_coefficient[5].value[0]``, nearest the mean over both. A
+  trial that timed each corner in a session of its own closed the gap at ff
+  (from +0.012 ns to 0) but left +0.143 ns at ss, where the shift mode's
+  scenes sit in the same session, so the item stays open.
 - ``sram-margin-bad``: its late ``clk0`` case did not plant the fault (run
   record "SRAM derates from the kit's flip-flops"). Corrected after the run.
 - ``power-tables``: its prerequisites named the revision's folder before make

@@ -288,3 +288,40 @@ tree between its rule-protected upper nets and the SRAM leaf nets, the
 ``scan_mode`` net and the synchronizer's output into the bypass mux are not
 listed. The layout tool's 11 and 20 cannot be matched net by net, because it
 does not name them.
+
+Release 2.0
+-----------
+
+The new implementation gives no net a non-default rule, and the check of the
+recording run (commit ``dfad5b6``) fails on three nets of the reset trees on
+both revisions, each a single hop between two tree buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - wire (um)
+     - coupling / wire (fF)
+     - bump
+     - bound
+   * - ``net1235``
+     - 234.5
+     - 23.56 / 41.44
+     - 0.495 VDD
+     - 0.37
+   * - ``net7215``
+     - 213.0
+     - 21.95 / 39.51
+     - 0.470 VDD
+     - 0.37
+   * - ``net13695``
+     - 25.3
+     - 2.76 / 4.79
+     - 0.394 VDD
+     - 0.37
+
+Setup and hold slack on each covers its crosstalk delay many times over. A
+trial that gave all 216 nets of the reset trees twice the spacing before
+global routing brought ``net1235`` to 0.299 VDD but left ``net7215`` at 0.415
+and ``net10128`` at 0.509 VDD, so spacing alone is not enough, and the trial
+stayed out of the flow. The item is open.
