@@ -6,6 +6,27 @@ with an empty build folder. The sign-off command then runs under the release
 bars, which compare the figures with ``runs/signoff.csv`` and allow no open
 item, and every own check runs on each final layout.
 
+Release 2.0
+-----------
+
+The release run of release 2.0 starts from a clean checkout with an empty
+build folder, synthesizes the gated RTL, lays out ``cfpd_lp`` and makes
+``cfpd_eco_lp`` from it by the north-pin edit, runs the sign-off command on
+``cfpd_lp``, ``cfpd_lp_idle`` and ``cfpd_eco_lp`` under the release bars and
+the revision's idle power run, then every own check, and holds both layouts to
+``runs/layout_digests.txt``.
+
+The first release run, of commit ``418a2b9``, began at 06:56. Its sign-off of
+``cfpd_lp`` passed under the release bars with 30 checks, ``record`` 24 of 24
+figures within 2% of ``runs/signoff.csv``. During the sign-off of
+``cfpd_lp_idle`` the machine's disk filled with the build folders of earlier
+runs and trials, the command stopped in its ``macros`` and ``grid`` checks
+with a traceback, and ``make signoff`` ended without a verdict. No figure of
+that run stands. The old folders were removed (95 GB free), and a second run
+of the same commit started at 07:36 on a new empty build folder.
+
+RELEASE2_SECOND
+
 Release 1.2
 -----------
 
