@@ -143,8 +143,15 @@ FAILED`` on these own checks:
   implementation does not do. A trial in a scratch folder gave all 216 nets of
   the reset trees twice the spacing before global routing: setup rose to
   +0.577 ns at ss in the flow's timer, and two nets stayed over the bound
-  (``net7215`` at 0.415, ``net10128`` at 0.509). The trial was not taken
-  into the flow, and the item stays open.
+  (``net7215`` at 0.415, ``net10128`` at 0.509). The bound depends on the
+  driver's holding resistance as well as the coupling (3.7 kOhm behind the
+  clkbuf_4 of ``net7215``), so a second trial also gave the 73 buffers that
+  drive reset-tree nets longer than 100 um a buf_16. The check then passed on
+  every net (``every sensitive net of final is protected``, 217 reset nets),
+  with setup +0.590 ns and hold +0.098 ns in the flow's timer. Both trials ran
+  after the recording run, in scratch folders, and neither is in the flow of
+  the recorded and released layouts, so the item stays open until a layout
+  with the fix is signed off.
 - ``check-timing`` and ``eco-check-timing``: the flow's timer reads hold at ss
   into the sample-port registers up to 0.122 ns better than sign-off
   (``u_ingest.beat_data[5]``: +0.584 ns against +0.440 ns), against the 50 ps

@@ -323,5 +323,8 @@ both revisions, each a single hop between two tree buffers:
 Setup and hold slack on each covers its crosstalk delay many times over. A
 trial that gave all 216 nets of the reset trees twice the spacing before
 global routing brought ``net1235`` to 0.299 VDD but left ``net7215`` at 0.415
-and ``net10128`` at 0.509 VDD, so spacing alone is not enough, and the trial
-stayed out of the flow. The item is open.
+and ``net10128`` at 0.509 VDD, so spacing alone is not enough. A second trial
+also gave the 73 buffers that drive reset-tree nets longer than 100 um a
+buf_16, which lowers the holding resistance behind each long net, and every
+net then passed. Neither trial is in the flow of the recorded layouts, so the
+item is open until a layout with the fix is signed off.
