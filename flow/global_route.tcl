@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 add_shift_mode
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Reset trees
+protect_reset_nets
+strengthen_reset_drivers
+detailed_placement
+
 global_route -verbose -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage routed_estimate
@@ -18,6 +23,7 @@ hold_scan_controls
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+protect_reset_nets
 global_route -end_incremental
 
 # Antennas

@@ -175,3 +175,77 @@ proc interface_cells {} {
     }
     return $found
 }
+
+# Nets of the reset trees: every net into an asynchronous set or reset pin, and every net of the buffers and inverters
+# ahead of one
+proc reset_tree_nets {} {
+    set found [dict create]
+    set frontier {}
+    foreach inst [[block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[lsearch -exact {RESET_B SET_B} [[$term getMTerm] getName]] >= 0 && [$term getNet] ne "NULL"} {
+                lappend frontier [$term getNet]
+            }
+        }
+    }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $found [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            dict set found [$net getName] $net
+            foreach term [$net getITerms] {
+                set master [[$term getInst] getMaster]
+                if {[$term isOutputSignal] && [regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [$master getName]]} {
+                    foreach input [[$term getInst] getITerms] {
+                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $found]
+}
+
+# Twice the layers' spacing on every net of the reset trees, so that no switching neighbour couples enough charge onto
+# a reset to flip a register. Nets that already have the rule are left as they are.
+proc protect_reset_nets {} {
+    if {[[[block] getTech] findNonDefaultRule reset_spacing] eq "NULL" && [[block] findNonDefaultRule reset_spacing] eq "NULL"} {
+        create_ndr -name reset_spacing -spacing *2
+    }
+    set count 0
+    foreach net [reset_tree_nets] {
+        if {[$net getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr reset_spacing -net [$net getName]
+            incr count
+        }
+    }
+    puts "protect: $count reset nets take twice the spacing"
+}
+
+# Drivers of long reset-tree nets at full strength
+# A net's bump from coupling also grows with its driver's holding resistance, so the spacing rule alone left long
+# single hops behind a clkbuf_4 or buf_6 over the bound.
+proc strengthen_reset_drivers {} {
+    set count 0
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+    foreach net [reset_tree_nets] {
+        set box [$net getTermBBox]
+        set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([[block] getDbUnitsPerMicron])}]
+        if {$span < 100} continue
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set inst [$term getInst]
+                if {[regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]] && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_16"} {
+                    $inst swapMaster $master
+                    incr count
+                }
+            }
+        }
+    }
+    puts "strengthen: $count reset drivers to buf_16"
+}
