@@ -265,7 +265,7 @@ release 1.2 and the sources of the SRAM wrapper, the clock gate and the SRAM
 model before design work. The rows below are the findings, and the
 specification's section "Clock gating and power" holds the fixes. Bench runs
 and proofs are those of the release 2.0 RTL, and the layout results are those
-of the recording runs (sign-offs 10 to 12 in the table of runs).
+of the recording runs (sign-offs 13 to 15 in the table of runs).
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ of the recording runs (sign-offs 10 to 12 in the table of runs).
        locked limits file names it.
      - the whole ``cfpd_lp_idle`` run of ``make signoff``, ending SIGNOFF
        PASS with its goals item at ``power_mw`` at most 70
-     - sign-off 11: ``cfpd_lp_idle`` SIGNOFF PASS, 29 checks, goals item
+     - sign-off 14: ``cfpd_lp_idle`` SIGNOFF PASS, 29 checks, goals item
        ``power_mw`` 57.60 (at most 70); the revision's idle run 57.60 mW
    * - P2
      - Gating every register that loads on few edges takes in the
@@ -310,9 +310,9 @@ of the recording runs (sign-offs 10 to 12 in the table of runs).
        ``test=ring_reset``, ``test=main_reset`` and ``test=resets`` on the RTL
        and both netlists (sign-off ``gatesim``); skew at the port registers at
        ss and ff on both revisions
-     - crossing entries unchanged; sign-offs 10 to 12: ``crossings`` 8 of 8,
+     - crossing entries unchanged; sign-offs 13 to 15: ``crossings`` 8 of 8,
        ``gatesim`` 24 of 24 (all twelve runs on both netlists), port register
-       skew 0.226 ns at ss, 0.111 ns at tt, 0.081 ns at ff (at most 0.5)
+       skew 0.208 ns at ss, 0.113 ns at tt, 0.083 ns at ff (at most 0.5)
    * - P3
      - The thinnest hold margin of the block is into the SRAM inputs at ff
        (``u_correlator.u_flt0`` address bit 7, +0.135 ns as constrained and
@@ -368,7 +368,7 @@ of the recording runs (sign-offs 10 to 12 in the table of runs).
        setup repair behind the clock tree it hands slack beyond 0.3 ns back as
        smaller cells and fewer buffers.
      - the sustained ``power_mw`` of ``cfpd_lp`` and ``cfpd_eco_lp``
-     - 103.54 mW on both (goal 105); the pass itself saved 0.44 mW (run
+     - 103.68 mW on both (goal 105); the pass itself saved 0.44 mW (run
        record "Power")
    * - P6
      - Larger leaf clusters press the clock-pin slew at tt and the skew limit
@@ -377,8 +377,8 @@ of the recording runs (sign-offs 10 to 12 in the table of runs).
      - The size of the leaves is bounded by the slew at the clock pins at tt
        and by the skew limit at the port registers.
      - slew and port register skew items of both revisions
-     - clock-pin slew at tt 119.8 ps (at most 150), port register skew
-       0.226 ns at ss (at most 0.5), on both revisions
+     - clock-pin slew at tt 120.2 ps (at most 150), port register skew
+       0.208 ns at ss (at most 0.5), on both revisions
    * - P7
      - Removing buffers after hold repair shortens short paths, and hold at
        ff had +0.097 ns in sign-off 5.
@@ -386,5 +386,5 @@ of the recording runs (sign-offs 10 to 12 in the table of runs).
      - Hold is repaired again in both modes after the pass, and the port
        buffers and the SRAM interface cells stay out of it.
      - hold items at ss and ff in both modes, on both revisions
-     - hold +0.091 ns at ff in both modes on both revisions (+0.357 ns at
+     - hold +0.098 ns at ff in both modes on both revisions (+0.441 ns at
        ss)

@@ -314,10 +314,10 @@ through the ring. Both layouts give the same figures within 0.01 mW.
    * - sustained imaging
      - 5.31 mW
      - 48.23 mW
-     - 53.54 mW
-     - 103.54 mW
+     - 53.68 mW
+     - 103.68 mW
      - at most 105 mW
-     - 0.362% (6.5 mV)
+     - 0.363% (6.5 mV)
    * - idle, clocks running
      - 0.18 mW
      - 7.42 mW
@@ -352,15 +352,15 @@ for cell.
      - ss, min / mean / max (ns)
      - ff, min / mean / max (ns)
    * - ``clk``
-     - 2.579 / 3.250 / 3.484
-     - 0.944 / 1.199 / 1.255
+     - 2.570 / 3.256 / 3.517
+     - 0.940 / 1.200 / 1.285
    * - ``ring_clk``
-     - 1.417 / 1.426 / 1.434
-     - 0.520 / 0.530 / 0.541
+     - 1.418 / 1.425 / 1.436
+     - 0.519 / 0.529 / 0.539
 
-The earliest ``clk`` sinks are the 360 clock gates, reached 2.177 to 2.931 ns
-after the port at ss. With the 5% derates the ``clk`` latency spans 2.450 to
-3.659 ns at ss. The
+The earliest ``clk`` sinks are the 360 clock gates, reached 2.175 to 2.933 ns
+after the port at ss. With the 5% derates the ``clk`` latency spans 2.441 to
+3.693 ns at ss. The
 port budgets count from the mean arrival at the port registers:
 
 .. list-table::

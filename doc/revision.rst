@@ -60,7 +60,7 @@ The revision's constraints (``eco/cfpd_eco_func.sdc`` and
 At ss the coherence outputs keep 2.83 ns of slack at 5.5 ns, the sample inputs
 2.67 ns at 6.1 ns and ``coh_ready`` 2.10 ns, by the sign-off timing of the
 release 1.0 revision in ``runs/eco.rst``. In release 2.0 the coherence outputs
-keep 2.835 ns at ss (sign-off 12).
+keep 2.815 ns at ss (sign-off 15).
 
 How it is made
 --------------

@@ -190,7 +190,8 @@ The same script (``eco/pins.tcl`` and the steps after it) made
 the 34 port buffers and 14 slew buffers, and the router's antenna repair 2
 diodes; sign-off's frozen check counts 48 cells added and none moved,
 resized or removed, and finds the ports, logic, clock tree, outline and
-placement unchanged (sign-off 12, commit ``dfad5b6``)::
+placement unchanged (sign-off 15, commit ``e219c90``; sign-off 12 of
+``dfad5b6`` counted the same)::
 
     PASS  frozen       5 of 5 items passed
     PASS  goals        8 of 8 items passed
@@ -198,6 +199,6 @@ placement unchanged (sign-off 12, commit ``dfad5b6``)::
 
 The pin check, the change count, the equivalence with the RTL and with the
 base and its planted gate, the four-state reset check and the scan shift
-passed on it. The coherence outputs keep 2.835 ns of slack at ss against
+passed on it. The coherence outputs keep 2.815 ns of slack at ss against
 5.5 ns. The comparison of the flow's timer with sign-off failed on it as on
 the base (run record "Layouts of release 2.0", section "Recording run").

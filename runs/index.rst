@@ -298,3 +298,33 @@ use ideal clocks.
      - 0
      - 48.8%; 48 cells added; 103.54 mW sustained, 57.60 mW idle
      - power.rst
+   * - sign-off 13, ``cfpd_lp``
+     - ``e219c90``
+     - recording run, PASS (29 checks), reset trees with twice the spacing and buf_16 drivers
+     - +0.591
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 103.68 mW sustained (goal 105)
+     - recovery.rst
+   * - sign-off 14, ``cfpd_lp_idle``
+     - ``e219c90``
+     - recording run, PASS (29 checks), power over the idle window
+     - +0.591
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 57.60 mW idle (goal 70)
+     - recovery.rst
+   * - sign-off 15, ``cfpd_eco_lp``
+     - ``e219c90``
+     - recording run, PASS (30 checks), frozen tree; idle run 15 beside it
+     - +0.591
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 48 cells added; 103.68 mW sustained, 57.60 mW idle
+     - recovery.rst

@@ -19,8 +19,8 @@ not counted. Each total holds the 50 mW of the plan's 5 mW for each SRAM.
      - release 1.2 baseline
    * - sustained imaging
      - at most 105 mW
-     - 103.54 mW (53.54 own)
-     - 103.54 mW (53.54 own)
+     - 103.68 mW (53.68 own)
+     - 103.68 mW (53.68 own)
      - 127.63 mW (77.63 own)
    * - idle, clocks running
      - at most 70 mW
@@ -28,7 +28,7 @@ not counted. Each total holds the 50 mW of the plan's 5 mW for each SRAM.
      - 57.60 mW (7.60 own), no goal
      - 96.9 mW (46.9 own)
 
-IR drop at the sustained power is 0.362% (6.52 mV) on the worst rail of
+IR drop at the sustained power is 0.363% (6.53 mV) on the worst rail of
 ``cfpd_lp`` against the 3% limit, fed at the ends of the met5 straps, and the same on ``cfpd_eco_lp``. The revision's 50 added cells at the
 coherence port draw under 0.01 mW, so both layouts give the same figures to the hundredth of a milliwatt.
 

@@ -178,3 +178,17 @@ the RTL and of the revision with the base, with their planted gates, the
 four-state reset check, the scan shift through nine chains, the SRAM margin
 run on both layouts, the pin check and change count of the revision, and the
 layout digests.
+
+Second recording run
+--------------------
+
+The reset trees now take twice the spacing on all 216 nets and a buf_16 on
+the 73 drivers of nets longer than 100 um (commit ``e219c90``). The layouts
+were built again and ``make signoff SIGNOFF_FLAGS=--record`` ran at that
+commit. The sign-off command gave SIGNOFF PASS for ``cfpd_lp`` (29 checks,
+103.68 mW, setup +0.591 ns, hold +0.098 ns), ``cfpd_lp_idle`` (29, 57.60 mW)
+and ``cfpd_eco_lp`` (30, 48 cells added, tree frozen), and the revision's
+idle run passed power and IR at 57.60 mW. The stronger reset drivers and
+their rule cost 0.14 mW while imaging (103.54 mW in the first run).
+
+OWN2_RESULTS

@@ -67,23 +67,23 @@ cfpd_eco_lp,bench_idle_from_ns,878
 cfpd_eco_lp,bench_idle_to_ns,407623
 cfpd_eco_lp,bench_sustained_from_ns,448465
 cfpd_eco_lp,bench_sustained_to_ns,676201
-cfpd_eco_lp,cell_area_um2,651666
+cfpd_eco_lp,cell_area_um2,654005
 cfpd_eco_lp,core_area_um2,7.30892e+06
 cfpd_eco_lp,core_aspect,1.49832
 cfpd_eco_lp,die_area_um2,7.42607e+06
 cfpd_eco_lp,die_aspect,1.49277
 cfpd_eco_lp,eco_changed_cells,48
-cfpd_eco_lp,excepted_endpoints,5174
+cfpd_eco_lp,excepted_endpoints,5176
 cfpd_eco_lp,exceptions,20
-cfpd_eco_lp,hold_slack_ns,0.091011
+cfpd_eco_lp,hold_slack_ns,0.09815
 cfpd_eco_lp,max_delays_ns,186.385
 cfpd_eco_lp,period_ns,12.195
-cfpd_eco_lp,power_mw,103.545
-cfpd_eco_lp,setup_slack_ns,0.411839
+cfpd_eco_lp,power_mw,103.684
+cfpd_eco_lp,setup_slack_ns,0.590784
 cfpd_eco_lp,synth_cells,42703
-cfpd_eco_lp,timed_endpoints,56894
-cfpd_eco_lp,wire_length_um,3.09959e+06
-cfpd_eco_lp_idle,power_mw,57.5964
+cfpd_eco_lp,timed_endpoints,56895
+cfpd_eco_lp,wire_length_um,3.10605e+06
+cfpd_eco_lp_idle,power_mw,57.5972
 cfpd_lags,bench_cycles_per_pixel,811.9
 cfpd_lags,bench_cycles_per_pixel_k1,811.6
 cfpd_lags,bench_cycles_per_pixel_k3,1050.3
@@ -115,21 +115,21 @@ cfpd_lp,bench_idle_from_ns,878
 cfpd_lp,bench_idle_to_ns,407623
 cfpd_lp,bench_sustained_from_ns,448465
 cfpd_lp,bench_sustained_to_ns,676201
-cfpd_lp,cell_area_um2,651421
+cfpd_lp,cell_area_um2,653760
 cfpd_lp,core_area_um2,7.30892e+06
 cfpd_lp,core_aspect,1.49832
 cfpd_lp,die_area_um2,7.42607e+06
 cfpd_lp,die_aspect,1.49277
-cfpd_lp,excepted_endpoints,5174
+cfpd_lp,excepted_endpoints,5176
 cfpd_lp,exceptions,20
-cfpd_lp,hold_slack_ns,0.091011
+cfpd_lp,hold_slack_ns,0.09815
 cfpd_lp,max_delays_ns,186.385
 cfpd_lp,period_ns,12.195
-cfpd_lp,power_mw,103.545
-cfpd_lp,setup_slack_ns,0.411839
+cfpd_lp,power_mw,103.684
+cfpd_lp,setup_slack_ns,0.590784
 cfpd_lp,synth_cells,42703
-cfpd_lp,timed_endpoints,56894
-cfpd_lp,wire_length_um,3.0892e+06
+cfpd_lp,timed_endpoints,56895
+cfpd_lp,wire_length_um,3.09567e+06
 cfpd_lp_idle,bench_cycles_per_pixel,811.9
 cfpd_lp_idle,bench_cycles_per_pixel_k1,811.6
 cfpd_lp_idle,bench_cycles_per_pixel_k3,1050.3
@@ -137,18 +137,18 @@ cfpd_lp_idle,bench_idle_from_ns,878
 cfpd_lp_idle,bench_idle_to_ns,407623
 cfpd_lp_idle,bench_sustained_from_ns,448465
 cfpd_lp_idle,bench_sustained_to_ns,676201
-cfpd_lp_idle,cell_area_um2,651421
+cfpd_lp_idle,cell_area_um2,653760
 cfpd_lp_idle,core_area_um2,7.30892e+06
 cfpd_lp_idle,core_aspect,1.49832
 cfpd_lp_idle,die_area_um2,7.42607e+06
 cfpd_lp_idle,die_aspect,1.49277
-cfpd_lp_idle,excepted_endpoints,5174
+cfpd_lp_idle,excepted_endpoints,5176
 cfpd_lp_idle,exceptions,20
-cfpd_lp_idle,hold_slack_ns,0.091011
+cfpd_lp_idle,hold_slack_ns,0.09815
 cfpd_lp_idle,max_delays_ns,186.385
 cfpd_lp_idle,period_ns,12.195
-cfpd_lp_idle,power_mw,57.5964
-cfpd_lp_idle,setup_slack_ns,0.411839
+cfpd_lp_idle,power_mw,57.5972
+cfpd_lp_idle,setup_slack_ns,0.590784
 cfpd_lp_idle,synth_cells,42703
-cfpd_lp_idle,timed_endpoints,56894
-cfpd_lp_idle,wire_length_um,3.0892e+06
+cfpd_lp_idle,timed_endpoints,56895
+cfpd_lp_idle,wire_length_um,3.09567e+06
