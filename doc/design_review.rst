@@ -329,9 +329,9 @@ of the recording runs (sign-offs 13 to 15 in the table of runs).
        macros at ff, read setup at ss, each ``clk0`` against its input
        registers' clock at ss and ff); ``make sram-margin-bad`` with one
        ``clk0`` gate 0.3 ns slower
-     - ``cfpd_lp``: hold into the macros at ff +0.350 ns derived, read at
-       ss +5.063 ns, ``clk0`` 0.09 to 0.14 ns ahead of the input registers at
-       ff; planted late ``clk0`` refused. ``cfpd_eco_lp``: the same figures.
+     - ``cfpd_lp``: hold into the macros at ff +0.353 ns derived, read at
+       ss +5.060 ns, ``clk0`` 0.089 to 0.158 ns ahead of the input registers
+       at ff; planted late ``clk0`` refused. ``cfpd_eco_lp``: the same figures.
    * - P4
      - The new enables each give a stuck mutant that changes only power. The
        bench is locked, so no test can be added, and two such survivors would

@@ -76,11 +76,11 @@ constraints derate them by just 10%. Every path into and out of the macros
 is therefore also timed with derates from the kit's flip-flops: 2.089 on the
 read delay at ss, 0.619 at ff, and the macro's setup and hold times grown by
 0.167 ns at ss and 0.028 ns at ff. On ``cfpd_lp`` the worst slacks are
-+5.063 ns on the read data at ss and +0.350 ns hold into the macros at ff
++5.060 ns on the read data at ss and +0.353 ns hold into the macros at ff
 (run record "SRAM derates from the kit's flip-flops", section "Release
 2.0"). These are estimates. The read path is met up to about 14.7 times the
 typical read delay, and hold into the macros while the macro's hold time at ff
-stays below +0.322 ns, so an SRAM model at ss and ff can be judged against
+stays below +0.325 ns, so an SRAM model at ss and ff can be judged against
 those limits.
 
 Pins

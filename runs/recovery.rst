@@ -191,4 +191,18 @@ and ``cfpd_eco_lp`` (30, 48 cells added, tree frozen), and the revision's
 idle run passed power and IR at 57.60 mW. The stronger reset drivers and
 their rule cost 0.14 mW while imaging (103.54 mW in the first run).
 
-OWN2_RESULTS
+Every own check passed but one: the comparison of the flow's timer with
+sign-off (``check-timing`` and ``eco-check-timing``), where hold at ss into
+the sample-port registers now reads +0.106 ns apart (``beat_data[5]``,
++0.463 ns in the flow against +0.441 ns in sign-off's worst; tolerance
+0.05 ns). The sensitive-net check passes on both revisions (``every
+sensitive net of final is protected``) and still fails under its planted
+limit of 0.05. Hold into the SRAMs at ff is +0.353 ns with the derived
+derates and the read path +5.060 ns at ss, with ``clk0`` 0.089 to 0.158 ns
+ahead of the input registers at ff. The SRAM clock rule and its proof, the
+five mutant proofs and their planted counterparts, the floorplan and scan
+targets (48.9%), both equivalence proofs and their planted gates, the
+four-state reset check and the scan shift on both final netlists, the pin
+check and change count, the layout digests and the power tables passed. The
+run took 106 minutes and ended ``make signoff: FAILED`` on the timer
+comparison alone.

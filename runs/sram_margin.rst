@@ -203,6 +203,9 @@ about 0.84 ns instead of 0.44 ns, and it would use up the slack only at about 14
 times the typical read delay. Hold into the macros holds as long as the
 macro's hold time at ff stays below +0.322 ns.
 
+On the layout of commit ``e219c90``, whose reset trees take twice the
+spacing and stronger drivers, hold into the macros at ff reads +0.353 ns and
+the read path +5.060 ns, with ``clk0`` 0.089 to 0.158 ns ahead at ff.
 ``cfpd_eco_lp`` gives the same figures to the picosecond, since the revision
 changes no path to or from a macro, and ``clk0`` leads the input registers by
 the same 0.087 to 0.421 ns. In the recording run the late ``clk0`` case failed to
