@@ -368,7 +368,7 @@ of the recording runs (sign-offs 13 to 15 in the table of runs).
        setup repair behind the clock tree it hands slack beyond 0.3 ns back as
        smaller cells and fewer buffers.
      - the sustained ``power_mw`` of ``cfpd_lp`` and ``cfpd_eco_lp``
-     - 103.68 mW on both (goal 105); the pass itself saved 0.44 mW (run
+     - 103.68 mW on both (goal 105); the pass itself saved 0.30 mW (run
        record "Power")
    * - P6
      - Larger leaf clusters press the clock-pin slew at tt and the skew limit

@@ -35,8 +35,8 @@ coherence port draw under 0.01 mW, so both layouts give the same figures to the 
 Sustained power
 ~~~~~~~~~~~~~~~
 
-The projector (21.08 mW with its share of the repair buffers) now leads,
-followed by the correlation array (12.33 mW) and the clock trees (10.28 mW).
+The projector (21.19 mW with its share of the repair buffers) now leads,
+followed by the correlation array (12.36 mW) and the clock trees (10.27 mW).
 The ten SRAMs take 5.31 mW of their own Liberty power, against 22.84 mW in
 release 1.2, and every ``clk0`` edge in the window carries an access.
 
@@ -61,8 +61,8 @@ of it in the SRAMs. IR drop at idle is 0.219% (3.94 mV) on ``cfpd_lp``.
 What each rank saved
 ~~~~~~~~~~~~~~~~~~~~
 
-The block's own estimate while imaging fell by 24.09 mW, from 77.63 to
-53.54 mW. The split below compares the kinds of the two power tables, so it
+The block's own estimate while imaging fell by 23.95 mW, from 77.63 to
+53.68 mW (tables of the second recording run, commit ``e219c90``). The split below compares the kinds of the two power tables, so it
 takes each rank's share as the change of the kinds that it acts on.
 
 .. list-table::
@@ -83,15 +83,15 @@ takes each rank's share as the change of the kinds that it acts on.
      - clock gates on datapath registers, frame count held between rounds
      - up to 6.7 mW
      - 6.1 mW
-     - flip-flops 20.94 to 16.71 mW and clock trees 12.47 to 10.28 mW, less
+     - flip-flops 20.94 to 16.72 mW and clock trees 12.47 to 10.27 mW, less
        0.30 mW for the 64 added gates (0.76 to 1.06 mW); the SRAM wrappers'
        own registers are in it too
    * - 3
      - power-recovering repair behind the tree
      - 1.8 to 3.7 mW
-     - 0.44 mW
-     - combinational cells 20.63 to 20.19 mW; ``rebuffer`` cells 7.09 to
-       6.90 mW
+     - 0.30 mW
+     - combinational cells 20.63 to 20.33 mW, the 73 stronger reset drivers
+       included; ``rebuffer`` cells 7.09 to 6.93 mW
    * - 4
      - leaves bounded by the clock-pin slew
      - 1 to 2 mW
