@@ -25,7 +25,11 @@ with a traceback, and ``make signoff`` ended without a verdict. No figure of
 that run stands. The old folders were removed (95 GB free), and a second run
 of the same commit started at 07:36 on a new empty build folder.
 
-RELEASE2_SECOND
+The second release run of ``418a2b9`` was stopped by hand seven minutes in,
+during its sign-off of ``cfpd_lp``, so that the fix of the reset trees could
+land first (run record "Layouts of release 2.0", section "Second recording
+run"). The layouts changed with it and were recorded again at ``e219c90``, so
+release 2.0 has no release run yet.
 
 Release 1.2
 -----------
