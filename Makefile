@@ -169,8 +169,11 @@ $(B)/spef/%.max.spef: $(B)/%.odb flow/extract.tcl
 TIMING_STAGE ?= final
 TIMING_OUT = $(B)/reports/$(TIMING_STAGE).endpoints.tsv
 export TIMING_STAGE TIMING_OUT
+# Each corner is timed in a session of its own, as sign-off times it.
 $(TIMING_OUT): $(B)/$(TIMING_STAGE).odb $(B)/spef/$(TIMING_STAGE).max.spef flow/timing.tcl $(LAYOUT_COMMON)
-	$(call layout,$(B)/logs/timing_$(TIMING_STAGE).log,flow/timing.tcl)
+	TIMING_CORNER=slow TIMING_OUT=$@.slow $(call layout,$(B)/logs/timing_$(TIMING_STAGE)_slow.log,flow/timing.tcl)
+	TIMING_CORNER=fast TIMING_OUT=$@.fast $(call layout,$(B)/logs/timing_$(TIMING_STAGE)_fast.log,flow/timing.tcl)
+	cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
 
 timing: $(TIMING_OUT)
 

@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG = signoff/cfpd_lp.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-main ci-sram-clock test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-timing check-timing-bad
+.PHONY: timing-signoff-ports ci ci-main ci-sram-clock test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-timing check-timing-bad
 
 # Reference model and its committed cases
 test-model:
@@ -117,6 +117,20 @@ check-timing-bad: $(TIMING_ENDPOINTS)
 	@if cmp -s $(TIMING_ENDPOINTS) $(TIMING_BAD); then echo "check-timing-bad: the case changed nothing"; exit 1; fi
 	@if python3 scripts/compare_timing.py $(TIMING_BAD) $(SIGNOFF_TIMING) > $(TIMING_BAD:.tsv=.txt); then \
 		echo "check-timing-bad: FAILED, the planted gap passed"; exit 1; fi
-	@grep -q "^func   ss_100C_1v60  setup .* +0.1" $(TIMING_BAD:.tsv=.txt) || { cat $(TIMING_BAD:.tsv=.txt); \
+	@awk '$$1 == "func" && $$2 == "ss_100C_1v60" && $$3 == "setup" && $$6 + 0 >= 0.09 { found = 1 } END { exit !found }' \
+		$(TIMING_BAD:.tsv=.txt) || { cat $(TIMING_BAD:.tsv=.txt); \
 		echo "check-timing-bad: FAILED, the comparison did not show the planted gap"; exit 1; }
 	@echo "check-timing-bad: the comparison found the planted gap"
+
+# Diagnosis, not a check of the release: the same comparison with the port delays that sign-off applied, so that both
+# timers count the port budgets from the same reference registers. Differences left are the timers' own.
+timing_ports = func $(1)/func/$(2)/effective.sdc shift $(1)/shift/$(2)/effective.sdc
+$(B)/reports/final.signoff_ports.endpoints.tsv: $(B)/final.odb $(B)/spef/final.max.spef flow/timing.tcl $(LAYOUT_COMMON) FORCE
+	TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ss_100C_1v60)" \
+		$(call layout,$(B)/logs/timing_signoff_ports_slow.log,flow/timing.tcl)
+	TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ff_n40C_1v95)" \
+		$(call layout,$(B)/logs/timing_signoff_ports_fast.log,flow/timing.tcl)
+	cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+
+timing-signoff-ports: $(B)/reports/final.signoff_ports.endpoints.tsv
+	python3 scripts/compare_timing.py --detail $< $(SIGNOFF_TIMING)

@@ -6,7 +6,7 @@ ECO_SDC_SHIFT = eco/cfpd_eco_shift.sdc
 ECO_HANDOFF = $(ECO)/final
 ECO_COMMON = eco/settings.tcl eco/lib.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(SDC_SHIFT) $(LAYOUT_COMMON)
 
-.PHONY: eco-final eco-views eco-check-timing eco-timing eco-check eco-check-bad eco-count eco-picture
+.PHONY: eco-timing-signoff-ports eco-final eco-views eco-check-timing eco-timing eco-check eco-check-bad eco-count eco-picture
 
 # A step of the revision runs a script in the revision's folder with its constraints.
 # Arguments: log name, script, further variables of the environment
@@ -82,11 +82,25 @@ $(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final.odb flow/views.tcl $(ECO_SDC_FUNC) $(ECO
 
 # Timing of the revision's final layout, as the base's: reports and the slack at every endpoint
 $(ECO)/reports/final.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/timing.tcl $(ECO_COMMON)
-	@$(call eco_step,timing_final,flow/timing.tcl,TIMING_STAGE=final TIMING_OUT=$@)
+	@$(call eco_step,timing_final_slow,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow)
+	@$(call eco_step,timing_final_fast,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast)
+	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
 
 # The flow's timer against the revision's sign-off run
+ECO_SIGNOFF_TIMING = $(SIGNOFF_OUT)/cfpd_eco_lp/timing
 eco-check-timing: $(ECO)/reports/final.endpoints.tsv
-	python3 scripts/compare_timing.py $< $(SIGNOFF_OUT)/cfpd_eco_lp/timing
+	python3 scripts/compare_timing.py $< $(ECO_SIGNOFF_TIMING)
+
+# Diagnosis, as the base's: the revision timed with the port delays that sign-off applied
+$(ECO)/reports/final.signoff_ports.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/timing.tcl $(ECO_COMMON) FORCE
+	@$(call eco_step,timing_signoff_ports_slow,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow \
+		TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ss_100C_1v60)")
+	@$(call eco_step,timing_signoff_ports_fast,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast \
+		TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ff_n40C_1v95)")
+	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+
+eco-timing-signoff-ports: $(ECO)/reports/final.signoff_ports.endpoints.tsv
+	python3 scripts/compare_timing.py --detail $< $(ECO_SIGNOFF_TIMING)
 
 eco-views: $(ECO)/reports/final.endpoints.tsv $(ECO_HANDOFF)/$(TOP).gds $(ECO_HANDOFF)/$(TOP).lef $(foreach corner,$(CORNERS),$(ECO_HANDOFF)/$(TOP)_$(corner).lib)
 

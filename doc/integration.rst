@@ -60,10 +60,12 @@ builds first). Both folders hold the same files.
      - the two modes as resolved on the final layout, and the one behind the
        Liberty views (the revision's carry its budgets)
    * - timing reports
-     - ``final.setup.txt``, ``final.hold.txt``, ``final.limits.txt`` and
+     - ``final.slow.setup.txt``, ``final.slow.hold.txt``,
+       ``final.slow.limits.txt``, the same for ``fast``, and
        ``final.endpoints.tsv`` in ``reports/`` one folder up
      - the worst paths, the limit checks and the slack at every endpoint in
-       both modes at ss and ff, on the parasitics above
+       both modes at ss and ff, each corner timed alone on the parasitics
+       above
 
 The Liberty views carry no driving cells and no derates, so the chip level
 applies its own drive and on-chip variation. The SRAM timing inside them rests

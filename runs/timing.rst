@@ -142,3 +142,75 @@ sign-off's), so the flow reads output ports about 0.14 ns worse and input
 ports about 0.04 ns worse than sign-off. None of them is among the worst
 endpoints, and the difference is on the safe side; ``runs/eco.rst`` gives the
 figures.
+
+Release 2.0: the port reference registers
+-----------------------------------------
+
+The recording run of ``e219c90`` failed ``check-timing`` and
+``eco-check-timing`` on hold at ss into the sample-port registers: the flow
+read ``u_ingest.beat_data[5]`` at +0.548 ns and sign-off at +0.441 ns, the
+same 0.106 ns on every sample input. The port delays count from the register
+whose clock arrival lies nearest the mean, and ``flow/timing.tcl`` read the
+constraints before the parasitics, with ss and ff in one session, so it chose
+that register on arrivals without wire delays and over both corners. Timed
+again on the same routed database and SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow timing session
+     - reference register at ss
+     - hold at ``beat_data[5]`` at ss
+   * - ss and ff, constraints before parasitics (as recorded)
+     - ``u_registers.g_coefficient[5].value[0]``
+     - +0.548 ns
+   * - ss alone, constraints before parasitics
+     - ``u_registers.g_coefficient[10].value[18]``
+     - +0.572 ns
+   * - ss alone, constraints read again after the parasitics
+     - ``u_projector.g_unit[2].u_unit.samples[3][7]``
+     - +0.441 ns
+   * - sign-off
+     - ``u_projector.g_unit[2].u_unit.samples[2][17]``
+     - +0.441 ns
+
+``flow/timing.tcl`` now times one corner in a session of its own and reads
+both modes' constraints again once the parasitics are in, as sign-off does.
+The layout steps are unchanged, so the layouts and their digests are too. On
+the layouts of ``e219c90`` and their sign-off runs 13 and 15, the base now
+agrees everywhere (``make check-timing``)::
+
+    mode   corner        check  flow WNS signoff WNS worst gap  mean gap
+    func   ss_100C_1v60  setup     0.590       0.591    -0.003    -0.001
+    func   ss_100C_1v60  hold      0.441       0.441    +0.001    -0.000
+    func   ff_n40C_1v95  setup     5.386       5.386    -0.000    -0.000
+    func   ff_n40C_1v95  hold      0.098       0.098    +0.000    +0.000
+    shift  ss_100C_1v60  setup    24.361      24.362    -0.001    -0.001
+    shift  ss_100C_1v60  hold      0.441       0.441    +0.001    -0.000
+    shift  ff_n40C_1v95  setup    24.288      24.289    -0.000    -0.000
+    shift  ff_n40C_1v95  hold      0.098       0.098    +0.000    +0.000
+
+and its planted gap of 0.1 ns still fails it (``make check-timing-bad``).
+
+The revision still fails, now on setup at ff at three coherence outputs
+(``coh_pixel[1]``: +5.091 ns in the flow, +5.182 ns in sign-off, a gap of
+-0.091 ns; the worst setup at ff is +4.851 ns in both). Two causes add up:
+
+- At ff, dozens of registers lie within 20 fs of the mean arrival (12,548
+  sinks, mean 1.200531 ns), so the two tools pick different ones as the
+  reference (the flow ``samples[12][6]`` of a projector unit, sign-off
+  ``u_normalizer.g_table[31].entry[15]``), and the clock tree that the
+  reference shares with each launching register differs.
+- The two timers time the reference register's clock path differently. With
+  sign-off's own port delays applied in the flow (``make
+  eco-timing-signoff-ports``, a diagnosis and no check), ``coh_pixel[0]``
+  reads +5.083 ns in the flow and +5.147 ns in sign-off: the flow's timer
+  takes the reference register's path as a capture clock, with the early
+  derate and 0.056 ns of reconvergence credit (13.335 ns), and sign-off's
+  takes its late arrival without credit (13.456 ns).
+
+The flow is the more pessimistic of the two on these paths, which have over
+5 ns of slack, so it hides no miss from its own repair; but the gap is over
+the comparison's 50 ps, and ``eco-check-timing`` stays a listed miss. On the
+base the same difference exists on the output paths, which are not among the
+20 worst endpoints at ff.
