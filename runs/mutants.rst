@@ -78,7 +78,11 @@ Draw 108 is the only mutant of a new clock-gate enable in the draw. Its extra
 loads reach pipeline tags that are read only under their valid bits, but the
 command's proof, a miter of the whole design with signal correspondence and
 20 s of CPU, left it undecided, so it counts as a survivor rather than as
-proved. The project's proof works on ``cfpd_projector_unit`` alone, from a
+proved. A mutants run of the same RTL with the configuration's patience
+raised from 3 to 10 (a scratch copy, ``--only mutants``, on ``8cf853d``) gave
+the same verdicts: the command's proof of draw 108 keeps its limit of 20 s of
+CPU, whatever the patience, and ended without an answer again. The project's
+proof works on ``cfpd_projector_unit`` alone, from a
 start of zeros with every input free and ``scan_en`` low, by k-induction at
 depth 10, and also asserts every same-named internal signal equal. The new
 planted counterparts, ``projector_pipeline_issue`` (the ``active`` term
