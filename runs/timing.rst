@@ -211,6 +211,9 @@ The revision still fails, now on setup at ff at three coherence outputs
 
 The flow is the more pessimistic of the two on these paths, which have over
 5 ns of slack, so it hides no miss from its own repair; but the gap is over
-the comparison's 50 ps, and ``eco-check-timing`` stays a listed miss. On the
-base the same difference exists on the output paths, which are not among the
-20 worst endpoints at ff.
+the comparison's 50 ps, and ``eco-check-timing`` stays a listed miss. The
+same difference holds on every output port of both revisions, in both
+checks: the flow reads setup and hold at the outputs 0.25 ns below sign-off
+at ss and 0.09 ns below at ff (``coh_``, ``smp_ready``, ``scan_out``), and at
+``ring_out`` 0.08 and 0.02 ns below. On the base none of them is among the
+20 worst endpoints.
