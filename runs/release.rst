@@ -29,7 +29,94 @@ The second release run of ``418a2b9`` was stopped by hand seven minutes in,
 during its sign-off of ``cfpd_lp``, so that the fix of the reset trees could
 land first (run record "Layouts of release 2.0", section "Second recording
 run"). The layouts changed with it and were recorded again at ``e219c90``, so
-release 2.0 has no release run yet.
+release 2.0 had no release run yet.
+
+The third release run, of commit ``8cf853d`` (the layouts of ``e219c90``; the
+commits between them changed only the flow's timing report, the records and
+the documents), started at 10:20 on a new clean checkout beside the main one
+with an empty build folder, ``make signoff SIGNOFF_FLAGS=--release THREADS=8``,
+and ended after 112 minutes with ``make signoff: FAILED`` on one own check,
+the comparison of the flow's timer with the revision's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfpd_lp``
+     - ``cfpd_eco_lp``
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - record check against ``runs/signoff.csv``
+     - 24 of 24 within 2%
+     - 24 of 24 within 2%
+   * - power goal over the sustained window, IR drop
+     - 103.68 mW (goal 105), 0.363%
+     - 103.68 mW (goal 105), 0.363%
+   * - idle window
+     - ``cfpd_lp_idle`` SIGNOFF PASS, 30 passed, record 24 of 24;
+       57.60 mW (goal 70), 0.219%
+     - power and ir passed, 57.60 mW, 0.219% (no goal)
+   * - setup at ss, hold at ff (sign-off)
+     - +0.591 ns, +0.098 ns
+     - +0.591 ns, +0.098 ns
+   * - frozen against ``cfpd_lp``, change count
+     - not applicable
+     - 5 of 5 passed, 48 cells added (sign-off's count; 50 with the two
+       diodes in the project's count)
+   * - pin check against the base, and its planted faults
+     - not applicable
+     - passed; every planted fault found
+   * - proof against the RTL, and its planted changed gate
+     - equivalent; gate found (exit 1)
+     - equivalent, and equivalent to the base; gate found
+   * - SRAM clock rule, by the bench with assertions and by proof, and the
+       planted dropped and extra edges
+     - passed in all 12 runs; proved; both planted edges refused
+     - (RTL)
+   * - four-state reset check, scan shift through all nine chains
+     - passed, passed (planted broken chain found)
+     - passed, passed
+   * - SRAM margins with the derived derates (hold at ff, read at ss), and the
+       planted cases
+     - +0.353 ns, +5.060 ns; both planted layouts refused
+     - +0.353 ns, +5.060 ns
+   * - sensitive nets
+     - every sensitive net protected (planted limit fails)
+     - every sensitive net protected
+   * - flow's timer against sign-off, and its planted gap
+     - within 3 ps; gap found
+     - FAILED: setup at ff at ``coh_pixel[1]`` 0.091 ns below sign-off
+   * - layout digests, and the planted moved point
+     - both files equal; moved point found
+     - both files equal
+   * - mutants proofs, floorplan, power tables
+     - passed (planted cases refused)
+     - (RTL)
+
+The three sign-off runs read::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cfpd_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cfpd_lp_idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cfpd_eco_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PARTIAL cfpd_eco_lp_idle (not signed off): 2 passed; not run: ...
+
+and the one failed own check::
+
+    func   ff_n40C_1v95  setup     4.851       4.851    -0.091    -0.012  coh_pixel[1]
+    FAILED: make eco-check eco-check-bad eco-count eco-check-timing
+    make signoff: FAILED
+
+The failed line of that group is ``eco-check-timing``; the pin check, its
+planted faults and the change count in it passed. Its cause, which lies in
+the two timers' reading of the port reference register and not in the
+layout, is in the run record "Flow timing against sign-off" (section
+"Release 2.0: the port reference registers"). Every sign-off check of
+release 2.0 passed under the release bars, with both power goals met; the
+release stays open on that own check.
 
 Release 1.2
 -----------
