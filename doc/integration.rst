@@ -387,6 +387,15 @@ port budgets count from the mean arrival at the port registers:
      - 20 ns
      - 20 ns
 
+The constraints state each budget against a register clock pin whose arrival
+lies at the mean (``-reference_pin``), and sign-off takes that pin's later
+arrival for setup and its earlier one for hold. Read against the mean arrival
+itself, as a number for each corner, the output ports have 0.16 ns less slack
+at ss and 0.06 ns less at ff in both checks. The worst coherence output of the
+revision then has +2.652 ns of setup slack at ss, against +2.815 ns in
+sign-off. Every port budget is met either way (run record "Flow timing
+against sign-off", section "Release 2.0: the port reference registers").
+
 Both resets need four ``ring_clk`` cycles low with both clocks running.
 
 Scan has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on

@@ -217,3 +217,45 @@ checks: the flow reads setup and hold at the outputs 0.25 ns below sign-off
 at ss and 0.09 ns below at ff (``coh_``, ``smp_ready``, ``scan_out``), and at
 ``ring_out`` 0.08 and 0.02 ns below. On the base none of them is among the
 20 worst endpoints.
+
+A trial on the same routed databases tested the budgets written as numbers.
+In a scratch checkout of ``8da756a``, the four constraint files took the mean
+clock arrival of each clock at the corner in session
+(``mean_clock_arrival``), and not a reference pin. Each input delay became
+its budget plus that mean, and each output delay its budget less the mean.
+Sign-off timed both layouts with them (``--only slack``, runs
+``trial_numeric_base`` and ``trial_numeric_eco``, both passed). The flow
+timed them one corner a session. The two timers then agreed within 3 ps on
+both revisions, in both modes and at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - reference pin, as released
+     - numeric mean
+   * - revision, worst setup at ff (``coh_pixel[1]``)
+     - +4.851 ns (``beat_frame_start``)
+     - +4.911 ns
+   * - revision, coherence outputs, setup at ss
+     - +2.815 ns
+     - +2.652 ns
+   * - base, coherence outputs, setup / hold at ss
+     - +4.899 / +1.424 ns
+     - +4.736 / +1.261 ns
+   * - both, hold at ss (worst endpoint)
+     - +0.441 ns
+     - +0.463 ns
+   * - comparison with the flow, worst gap
+     - -0.091 ns (revision)
+     - -0.003 ns (both)
+
+With a reference pin, sign-off times every output port 0.163 ns more
+optimistically at ss and 0.06 ns at ff, in setup and in hold alike. The
+budgets are met either way. Writing them as numbers would close the
+comparison, but a flow session that holds both corners has one set of
+constraints for each mode, and so one mean. The layout steps would need one
+mode for each corner (``func`` and ``shift`` at ss and at ff), and the
+layouts, their recording runs and a release run would all have to be made
+again. This trial changed no file of the flow.
+
