@@ -250,8 +250,9 @@ both revisions, in both modes and at both corners:
      - -0.091 ns (revision)
      - -0.003 ns (both)
 
-With a reference pin, sign-off times every output port 0.163 ns more
-optimistically at ss and 0.06 ns at ff, in setup and in hold alike. The
+With a reference pin, sign-off times every ``clk`` output port 0.163 ns more
+optimistically at ss and 0.06 ns at ff (``ring_out`` 0.07 and 0.03 ns), in
+setup and in hold alike. The
 budgets are met either way. Writing them as numbers would close the
 comparison, but a flow session that holds both corners has one set of
 constraints for each mode, and so one mean. The layout steps would need one
