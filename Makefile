@@ -169,11 +169,14 @@ $(B)/spef/%.max.spef: $(B)/%.odb flow/extract.tcl
 TIMING_STAGE ?= final
 TIMING_OUT = $(B)/reports/$(TIMING_STAGE).endpoints.tsv
 export TIMING_STAGE TIMING_OUT
-# Each corner is timed in a session of its own, as sign-off times it.
+# Each mode and corner is timed in a session of its own, as sign-off times them.
+TIMING_SESSIONS = func_slow func_fast shift_slow shift_fast
+time_sessions = $(foreach session,$(TIMING_SESSIONS),TIMING_MODE=$(firstword $(subst _, ,$(session))) \
+	TIMING_CORNER=$(lastword $(subst _, ,$(session))) TIMING_OUT=$(1).$(session) $(2) \
+	$(call layout,$(3)_$(session).log,flow/timing.tcl) &&) cat $(foreach session,$(TIMING_SESSIONS),$(1).$(session)) > $(1) && \
+	rm $(foreach session,$(TIMING_SESSIONS),$(1).$(session))
 $(TIMING_OUT): $(B)/$(TIMING_STAGE).odb $(B)/spef/$(TIMING_STAGE).max.spef flow/timing.tcl $(LAYOUT_COMMON)
-	TIMING_CORNER=slow TIMING_OUT=$@.slow $(call layout,$(B)/logs/timing_$(TIMING_STAGE)_slow.log,flow/timing.tcl)
-	TIMING_CORNER=fast TIMING_OUT=$@.fast $(call layout,$(B)/logs/timing_$(TIMING_STAGE)_fast.log,flow/timing.tcl)
-	cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+	$(call time_sessions,$@,,$(B)/logs/timing_$(TIMING_STAGE))
 
 timing: $(TIMING_OUT)
 

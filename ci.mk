@@ -126,11 +126,9 @@ check-timing-bad: $(TIMING_ENDPOINTS)
 # timers count the port budgets from the same reference registers. Differences left are the timers' own.
 timing_ports = func $(1)/func/$(2)/effective.sdc shift $(1)/shift/$(2)/effective.sdc
 $(B)/reports/final.signoff_ports.endpoints.tsv: $(B)/final.odb $(B)/spef/final.max.spef flow/timing.tcl $(LAYOUT_COMMON) FORCE
-	TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ss_100C_1v60)" \
-		$(call layout,$(B)/logs/timing_signoff_ports_slow.log,flow/timing.tcl)
-	TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ff_n40C_1v95)" \
-		$(call layout,$(B)/logs/timing_signoff_ports_fast.log,flow/timing.tcl)
-	cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+	$(call time_sessions,$@.slow,TIMING_STAGE=final TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ss_100C_1v60)",$(B)/logs/timing_signoff_ports)
+	$(call time_sessions,$@.fast,TIMING_STAGE=final TIMING_PORTS="$(call timing_ports,$(SIGNOFF_TIMING),ff_n40C_1v95)",$(B)/logs/timing_signoff_ports)
+	awk -F'\t' '$$1 ~ /slow$$/' $@.slow > $@ && awk -F'\t' '$$1 ~ /fast$$/' $@.fast >> $@ && rm $@.slow $@.fast
 
 timing-signoff-ports: $(B)/reports/final.signoff_ports.endpoints.tsv
 	python3 scripts/compare_timing.py --detail $< $(SIGNOFF_TIMING)

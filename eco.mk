@@ -10,6 +10,7 @@ ECO_COMMON = eco/settings.tcl eco/lib.tcl $(ECO_SDC_FUNC) $(ECO_SDC_SHIFT) $(SDC
 
 # A step of the revision runs a script in the revision's folder with its constraints.
 # Arguments: log name, script, further variables of the environment
+ECO_TIMING_ENV = FLOW_BUILD=$(ECO) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT)
 eco_step = mkdir -p $(ECO)/logs $(ECO)/reports && FLOW_BUILD=$(ECO) SDC_FUNC=$(ECO_SDC_FUNC) SDC_SHIFT=$(ECO_SDC_SHIFT) $(3) \
 	$(call layout,$(ECO)/logs/$(1).log,$(2))
 
@@ -82,9 +83,7 @@ $(ECO_HANDOFF)/$(TOP).lef: $(ECO)/final.odb flow/views.tcl $(ECO_SDC_FUNC) $(ECO
 
 # Timing of the revision's final layout, as the base's: reports and the slack at every endpoint
 $(ECO)/reports/final.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/timing.tcl $(ECO_COMMON)
-	@$(call eco_step,timing_final_slow,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow)
-	@$(call eco_step,timing_final_fast,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast)
-	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+	@mkdir -p $(ECO)/logs $(ECO)/reports && $(call time_sessions,$@,$(ECO_TIMING_ENV) TIMING_STAGE=final,$(ECO)/logs/timing_final)
 
 # The flow's timer against the revision's sign-off run
 ECO_SIGNOFF_TIMING = $(SIGNOFF_OUT)/cfpd_eco_lp/timing
@@ -93,11 +92,9 @@ eco-check-timing: $(ECO)/reports/final.endpoints.tsv
 
 # Diagnosis, as the base's: the revision timed with the port delays that sign-off applied
 $(ECO)/reports/final.signoff_ports.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef flow/timing.tcl $(ECO_COMMON) FORCE
-	@$(call eco_step,timing_signoff_ports_slow,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=slow TIMING_OUT=$@.slow \
-		TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ss_100C_1v60)")
-	@$(call eco_step,timing_signoff_ports_fast,flow/timing.tcl,TIMING_STAGE=final TIMING_CORNER=fast TIMING_OUT=$@.fast \
-		TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ff_n40C_1v95)")
-	@cat $@.slow $@.fast > $@ && rm $@.slow $@.fast
+	@$(call time_sessions,$@.slow,$(ECO_TIMING_ENV) TIMING_STAGE=final TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ss_100C_1v60)",$(ECO)/logs/timing_signoff_ports)
+	@$(call time_sessions,$@.fast,$(ECO_TIMING_ENV) TIMING_STAGE=final TIMING_PORTS="$(call timing_ports,$(ECO_SIGNOFF_TIMING),ff_n40C_1v95)",$(ECO)/logs/timing_signoff_ports)
+	@awk -F'\t' '$$1 ~ /slow$$/' $@.slow > $@ && awk -F'\t' '$$1 ~ /fast$$/' $@.fast >> $@ && rm $@.slow $@.fast
 
 eco-timing-signoff-ports: $(ECO)/reports/final.signoff_ports.endpoints.tsv
 	python3 scripts/compare_timing.py --detail $< $(ECO_SIGNOFF_TIMING)

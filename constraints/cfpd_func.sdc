@@ -32,9 +32,20 @@ set_timing_derate -late -cell_delay 1.10 $sram_cell
 # limit, and this design-wide one holds those pins instead.
 set_max_transition 1.0 [current_design]
 
-# Port budgets, counted from the mean clock arrival at the registers
-set clk_ports [at_mean_arrival clk]
-set ring_ports [at_mean_arrival ring_clk]
+# Port budgets, counted from the mean clock arrival at the registers. In a session that holds one corner (sign-off,
+# and the flow's final timing and views) the mean is a number, which each delay carries: an input arrives its budget
+# after the mean, and an output must leave its budget before the next one. In a session that holds several corners (the
+# layout steps) there is no one number, and the delays count from the register clock pin nearest the mean at all of
+# them; the layout tool times that pin's path with the clock derates, which puts every port path up to 0.25 ns below
+# sign-off's reading, on the safe side. Before the tree the mean is 0.
+proc port_timing {clock} {
+    if {[catch {mean_clock_arrival $clock} mean]} {
+        return [list [at_mean_arrival $clock] 0.0]
+    }
+    return [list [list -clock $clock] $mean]
+}
+lassign [port_timing clk] clk_ports clk_mean
+lassign [port_timing ring_clk] ring_ports ring_mean
 
 # Samples, coherence, reset and the clk scan chains
 set clk_inputs [get_ports {rst_n smp_valid smp_data* smp_frame_start smp_tile_start coh_ready scan_en scan_mode}]
@@ -45,21 +56,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set input_budget 4.9
 set output_budget 4.3
-set_input_delay {*}$clk_ports -max $input_budget $clk_inputs
-set_input_delay {*}$clk_ports -min 0.0 $clk_inputs
-set_output_delay {*}$clk_ports -max $output_budget $clk_outputs
-set_output_delay {*}$clk_ports -min 0.0 $clk_outputs
+set_input_delay {*}$clk_ports -max [expr {$input_budget + $clk_mean}] $clk_inputs
+set_input_delay {*}$clk_ports -min [expr {0.0 + $clk_mean}] $clk_inputs
+set_output_delay {*}$clk_ports -max [expr {$output_budget - $clk_mean}] $clk_outputs
+set_output_delay {*}$clk_ports -min [expr {0.0 - $clk_mean}] $clk_outputs
 
 # Register ring and the ring_clk scan chain
 set ring_budget 40.0
-set_input_delay {*}$ring_ports -max $ring_budget [get_ports {ring_in ring_rst_n}]
-set_input_delay {*}$ring_ports -min 0.0 [get_ports {ring_in ring_rst_n}]
-set_output_delay {*}$ring_ports -max $ring_budget [get_ports ring_out]
-set_output_delay {*}$ring_ports -min 0.0 [get_ports ring_out]
-set_input_delay {*}$ring_ports -max $input_budget [get_ports scan_in[8]]
-set_input_delay {*}$ring_ports -min 0.0 [get_ports scan_in[8]]
-set_output_delay {*}$ring_ports -max $output_budget [get_ports scan_out[8]]
-set_output_delay {*}$ring_ports -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$ring_ports -max [expr {$ring_budget + $ring_mean}] [get_ports {ring_in ring_rst_n}]
+set_input_delay {*}$ring_ports -min [expr {0.0 + $ring_mean}] [get_ports {ring_in ring_rst_n}]
+set_output_delay {*}$ring_ports -max [expr {$ring_budget - $ring_mean}] [get_ports ring_out]
+set_output_delay {*}$ring_ports -min [expr {0.0 - $ring_mean}] [get_ports ring_out]
+set_input_delay {*}$ring_ports -max [expr {$input_budget + $ring_mean}] [get_ports scan_in[8]]
+set_input_delay {*}$ring_ports -min [expr {0.0 + $ring_mean}] [get_ports scan_in[8]]
+set_output_delay {*}$ring_ports -max [expr {$output_budget - $ring_mean}] [get_ports scan_out[8]]
+set_output_delay {*}$ring_ports -min [expr {0.0 - $ring_mean}] [get_ports scan_out[8]]
 
 # Asynchronous resets
 # rst_n is asynchronous to both clocks and enters each domain through a reset synchronizer. Its paths get one clk period beyond the port's budget.
