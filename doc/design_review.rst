@@ -386,5 +386,5 @@ of the recording runs (sign-offs 13 to 15 in the table of runs).
      - Hold is repaired again in both modes after the pass, and the port
        buffers and the SRAM interface cells stay out of it.
      - hold items at ss and ff in both modes, on both revisions
-     - hold +0.098 ns at ff in both modes on both revisions (+0.441 ns at
-       ss)
+     - hold +0.098 ns at ff in both modes on both revisions (+0.463 ns at
+       ss; +0.441 ns with the port budgets against a reference register)

@@ -387,14 +387,17 @@ port budgets count from the mean arrival at the port registers:
      - 20 ns
      - 20 ns
 
-The constraints state each budget against a register clock pin whose arrival
-lies at the mean (``-reference_pin``), and sign-off takes that pin's later
-arrival for setup and its earlier one for hold. Read against the mean arrival
-itself, as a number for each corner, the output ports have 0.16 ns less slack
-at ss and 0.06 ns less at ff in both checks. The worst coherence output of the
-revision then has +2.652 ns of setup slack at ss, against +2.815 ns in
-sign-off. Every port budget is met either way (run record "Flow timing
-against sign-off", section "Release 2.0: the port reference registers").
+Each delay counts from the mean clock arrival at the registers, taken as a
+number at each corner. The resolved constraints in the hand-off state it at
+ss, and sign-off and the final timing reports read it at every corner. The
+layout steps, which hold both corners in one session, count from the register
+clock pin nearest the mean. The layout tool times that pin's path with the
+clock derates, and so read every output port up to 0.25 ns below sign-off,
+on the safe side. Against a reference register instead of the number,
+sign-off read the output ports 0.16 ns more optimistic at ss and 0.06 ns at
+ff. The worst coherence output of the revision has +2.652 ns of setup slack
+at ss (run record "Flow timing against sign-off", section "Release 2.0: the
+port reference registers").
 
 Both resets need four ``ring_clk`` cycles low with both clocks running.
 

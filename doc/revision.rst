@@ -60,7 +60,9 @@ The revision's constraints (``eco/cfpd_eco_func.sdc`` and
 At ss the coherence outputs keep 2.83 ns of slack at 5.5 ns, the sample inputs
 2.67 ns at 6.1 ns and ``coh_ready`` 2.10 ns, by the sign-off timing of the
 release 1.0 revision in ``runs/eco.rst``. In release 2.0 the coherence outputs
-keep 2.815 ns at ss (sign-off 15).
+keep 2.815 ns at ss against a reference register (sign-off 15), and
+2.652 ns against the mean arrival as a number, as the constraints state it
+since commit ``d823b0c``.
 
 How it is made
 --------------

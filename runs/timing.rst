@@ -260,3 +260,43 @@ mode for each corner (``func`` and ``shift`` at ss and at ff), and the
 layouts, their recording runs and a release run would all have to be made
 again. This trial changed no file of the flow.
 
+Adopted with the layouts kept
+-----------------------------
+
+A session of the layout steps holds both corners, and there a reference
+register is still needed; every session that holds one corner can take the
+number. The constraints now do both (commit ``d823b0c``). Where the session
+holds one corner, ``mean_clock_arrival`` answers with a number, and each delay
+carries it. Where it holds several, ``mean_clock_arrival`` refuses and the
+delays count from ``at_mean_arrival``'s register as before. Before the tree the
+mean is 0 in both forms. The layout steps therefore see the constraints they
+saw before. Synthesis, placement and both final layouts rebuilt equal to
+their recorded digests (``make check-layouts``). Sign-off and the flow's final
+timing, views and margin runs each hold one corner, and so read the number.
+``flow/timing.tcl`` now times one mode at one corner a session, since a
+second mode's scene would make two means.
+
+Sign-off's timing, constrained, sdc, clocks, exceptions, corners, electrical
+and parasitics checks passed on both layouts with these constraints (runs
+``num_base`` and ``num_eco``, ``--only``). Their main figures equal those of
+the recording runs (setup +0.591 ns, hold +0.098 ns, 56,895 endpoints, 20
+exceptions). Hold at ss in both modes went from +0.441 to +0.463 ns at the
+sample inputs. At ss the coherence outputs went to +4.736 ns setup and +1.261
+ns hold on the base, and to +2.652 ns setup on the revision. Both comparisons
+with the flow's timer now pass::
+
+    mode   corner        check  flow WNS signoff WNS worst gap  mean gap   (revision)
+    func   ss_100C_1v60  setup     0.590       0.591    -0.003    -0.001
+    func   ss_100C_1v60  hold      0.463       0.463    +0.001    +0.000
+    func   ff_n40C_1v95  setup     4.911       4.911    -0.000    -0.000
+    func   ff_n40C_1v95  hold      0.098       0.098    +0.000    +0.000
+    shift  ss_100C_1v60  setup    24.361      24.362    -0.001    -0.001
+    shift  ss_100C_1v60  hold      0.475       0.475    +0.001    +0.000
+    shift  ff_n40C_1v95  setup    24.288      24.289    -0.000    -0.000
+    shift  ff_n40C_1v95  hold      0.098       0.098    +0.000    +0.000
+
+The base reads the same, with +5.386 ns of setup at ff. The planted gap of
+0.1 ns still fails the base's comparison. The repair of the layout steps
+still reads the ports from the reference register, and so stays up to 0.25 ns
+below sign-off on the output ports, on the safe side.
+
