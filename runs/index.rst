@@ -338,3 +338,13 @@ use ideal clocks.
      - 0
      - 48.9%; 103.68 mW sustained, 57.60 mW idle
      - release.rst
+   * - release run 2.0
+     - ``d823b0c``
+     - make signoff with release bars, PASS for cfpd_lp, cfpd_lp_idle and cfpd_eco_lp; every own check passes, both layouts match their digests
+     - +0.591
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 48.9%; 103.68 mW sustained, 57.60 mW idle
+     - release.rst

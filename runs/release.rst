@@ -118,6 +118,66 @@ layout, is in the run record "Flow timing against sign-off" (section
 release 2.0 passed under the release bars, with both power goals met; the
 release stays open on that own check.
 
+The release run of commit ``d823b0c``, after the port budgets were set to
+count from the mean clock arrival as a number in every session that holds
+one corner (run record "Flow timing against sign-off", section "Adopted with
+the layouts kept"), started at 12:50 on a new clean checkout beside the main
+one with an empty build folder. It ended after 123 minutes with ``make
+signoff: both release 2.0 layouts and every own check passed``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ``cfpd_lp``
+     - ``cfpd_eco_lp``
+   * - sign-off command, release bars
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - record check against ``runs/signoff.csv``
+     - 24 of 24 within 2%
+     - 25 of 25 within 2%
+   * - power goal over the sustained window, IR drop
+     - 103.68 mW (goal 105), 0.363%
+     - 103.68 mW (goal 105), 0.363%
+   * - idle window
+     - ``cfpd_lp_idle`` SIGNOFF PASS, 30 passed, record 24 of 24;
+       57.60 mW (goal 70), 0.219%
+     - power and ir passed, 57.60 mW, 0.219% (no goal)
+   * - setup at ss, hold at ff and at ss (sign-off)
+     - +0.591 ns, +0.098 ns, +0.463 ns
+     - +0.591 ns, +0.098 ns, +0.463 ns
+   * - frozen against ``cfpd_lp``, change count
+     - not applicable
+     - 5 of 5 passed, 48 cells added (50 in the project's count, with two
+       diodes)
+   * - flow's timer against sign-off, and its planted gap
+     - within 3 ps; gap found
+     - within 3 ps (worst setup at ff +4.911 ns at ``coh_pixel[1]`` in both)
+   * - every other own check
+     - passed as in the run of ``8cf853d``, planted cases refused
+     - passed as in the run of ``8cf853d``
+   * - layout digests, and the planted moved point
+     - both files equal; moved point found
+     - both files equal
+
+The sign-off runs read::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cfpd_lp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cfpd_lp_idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS cfpd_eco_lp: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PARTIAL cfpd_eco_lp_idle (not signed off): 2 passed; not run: ...
+    make signoff: both release 2.0 layouts and every own check passed
+
+The layouts and every recorded figure are those of the recording runs of
+``e219c90``. The constraints changed only the port paths, which read 0.16 ns
+lower at ss at the outputs and 0.02 ns higher in hold at the sample inputs.
+The power tables by slack (``runs/power``) moved 16 cells between two slack
+bins. The ``ring_answer_seen`` proof case took 629 s of its 1,200.
+
 Release 1.2
 -----------
 
