@@ -1,6 +1,6 @@
 # Landing checks and the sign-off run
 
-SIGNOFF_CONFIG = signoff/cfpd_lp.toml
+SIGNOFF_CONFIG = signoff/cfpd_hs.toml
 SIGNOFF_OUT = build/signoff
 
 .PHONY: timing-signoff-ports ci ci-main ci-sram-clock test-model signoff-ci signoff-early signoff idle-power power-tables power-tables-bad check-timing check-timing-bad
@@ -32,7 +32,7 @@ ci-sram-clock:
 
 ci: test-model signoff-ci ci-sram-clock ci-main
 
-# Whole sign-off of release 2.0: both revisions built to GDS and views, the sign-off command on the base while imaging
+# Whole sign-off of release 3.0: both revisions built to GDS and views, the sign-off command on the base while imaging
 # and while idle and on the revision, the revision's idle power, then the project's own checks on each layout. Every
 # step runs, and the target fails at the end if any of them failed.
 # SIGNOFF_FLAGS = --record writes the runs' figures to runs/signoff.csv, for runs whose layouts are to be the reference.
@@ -44,11 +44,11 @@ ECO_CHECKS = $(ECO)/checks
 own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
 signoff: views picture eco-views eco-picture
 	@failed=0; \
-	for name in cfpd_lp cfpd_lp_idle cfpd_eco_lp; do \
+	for name in cfpd_hs cfpd_hs_idle cfpd_eco_hs; do \
 		signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$name || { echo "FAILED: sign-off of $$name"; failed=1; }; \
 	done; \
-	signoff run signoff/cfpd_eco_lp_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_lp_idle \
-		|| { echo "FAILED: idle power of cfpd_eco_lp"; failed=1; }; \
+	signoff run signoff/cfpd_eco_hs_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_hs_idle \
+		|| { echo "FAILED: idle power of cfpd_eco_hs"; failed=1; }; \
 	$(call own_check,check-sram-clock check-sram-clock-bad prove-sram-clock prove-sram-clock-bad); \
 	$(call own_check,prove-mutants prove-mutants-bad); \
 	$(call own_check,check-floorplan CHECK_STAGE=final); \
@@ -66,18 +66,18 @@ signoff: views picture eco-views eco-picture
 	$(call own_check,sensitive-nets-eco); \
 	$(call own_check,check-layouts check-layouts-bad); \
 	$(call own_check,power-tables power-tables-bad); \
-	if [ $$failed = 0 ]; then echo "make signoff: both release 2.0 layouts and every own check passed"; \
+	if [ $$failed = 0 ]; then echo "make signoff: both release 3.0 layouts and every own check passed"; \
 	else echo "make signoff: FAILED"; exit 1; fi
 
 # Idle power of the revision alone, on the layout as it stands
 idle-power:
-	signoff run signoff/cfpd_eco_lp_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_lp_idle
+	signoff run signoff/cfpd_eco_hs_idle.toml --only power,ir $(IDLE_FLAGS) --out $(SIGNOFF_OUT)/cfpd_eco_hs_idle
 
 # Tables of the sustained and idle power of both layouts for runs/power.rst, from the sign-off outputs
 POWER_TABLES = runs/power
 power-tables: $(BASE_NETLIST) $(ECO)/netlist/final.v
 	@mkdir -p $(POWER_TABLES)
-	@for name in cfpd_lp:$(BASE_NETLIST) cfpd_eco_lp:$(ECO)/netlist/final.v; do \
+	@for name in cfpd_hs:$(BASE_NETLIST) cfpd_eco_hs:$(ECO)/netlist/final.v; do \
 		layout=$${name%%:*}; netlist=$${name#*:}; \
 		python3 scripts/power_breakdown.py $(SIGNOFF_OUT)/$$layout $$netlist \
 			$(POWER_TABLES)/$${layout}_sustained.rst --from-figure sustained_from_ns --to-figure sustained_to_ns \
@@ -91,10 +91,10 @@ power-tables: $(BASE_NETLIST) $(ECO)/netlist/final.v
 # The tables must refuse a power table with a line that they cannot read
 power-tables-bad: $(BASE_NETLIST)
 	@rm -rf build/power/bad && mkdir -p build/power/bad/power build/power/bad/activity
-	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/report.json build/power/bad/
-	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/activity/activity.tcl $(SIGNOFF_OUT)/cfpd_lp_idle/activity/run.log build/power/bad/activity/
-	@cp $(SIGNOFF_OUT)/cfpd_lp_idle/power/macro0.lib build/power/bad/power/
-	@sed '100s/\t[^\t]*$$/\tunknown/' $(SIGNOFF_OUT)/cfpd_lp_idle/power/instances.tsv > build/power/bad/power/instances.tsv
+	@cp $(SIGNOFF_OUT)/cfpd_hs_idle/report.json build/power/bad/
+	@cp $(SIGNOFF_OUT)/cfpd_hs_idle/activity/activity.tcl $(SIGNOFF_OUT)/cfpd_hs_idle/activity/run.log build/power/bad/activity/
+	@cp $(SIGNOFF_OUT)/cfpd_hs_idle/power/macro0.lib build/power/bad/power/
+	@sed '100s/\t[^\t]*$$/\tunknown/' $(SIGNOFF_OUT)/cfpd_hs_idle/power/instances.tsv > build/power/bad/power/instances.tsv
 	@if python3 scripts/power_breakdown.py build/power/bad $(BASE_NETLIST) build/power/bad.rst --brief \
 		--from-figure idle_from_ns --to-figure idle_to_ns > build/power/bad.txt 2>&1; then \
 		echo "power-tables-bad: FAILED, the broken line passed"; exit 1; fi
@@ -103,7 +103,7 @@ power-tables-bad: $(BASE_NETLIST)
 	@echo "power-tables-bad: the tables refused the broken line"
 
 # The flow's timer against sign-off's, at the 20 worst endpoints of each mode and corner, within 50 ps
-SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd_lp/timing
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/cfpd_hs/timing
 TIMING_ENDPOINTS ?= $(TIMING_OUT)
 check-timing: $(TIMING_ENDPOINTS)
 	python3 scripts/compare_timing.py $(TIMING_ENDPOINTS) $(SIGNOFF_TIMING)

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 12.195,
-      "target_ns": 12.195
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "ring_clk",

@@ -1,6 +1,6 @@
 # Revision of cfpd with the coherence port on the north edge, made by a script on the routed base database
 
-ECO ?= build/eco_lp
+ECO ?= build/eco_hs
 ECO_SDC_FUNC = eco/cfpd_eco_func.sdc
 ECO_SDC_SHIFT = eco/cfpd_eco_shift.sdc
 ECO_HANDOFF = $(ECO)/final
@@ -86,7 +86,7 @@ $(ECO)/reports/final.endpoints.tsv: $(ECO)/final.odb $(ECO)/spef/final.max.spef 
 	@mkdir -p $(ECO)/logs $(ECO)/reports && $(call time_sessions,$@,$(ECO_TIMING_ENV) TIMING_STAGE=final,$(ECO)/logs/timing_final)
 
 # The flow's timer against the revision's sign-off run
-ECO_SIGNOFF_TIMING = $(SIGNOFF_OUT)/cfpd_eco_lp/timing
+ECO_SIGNOFF_TIMING = $(SIGNOFF_OUT)/cfpd_eco_hs/timing
 eco-check-timing: $(ECO)/reports/final.endpoints.tsv
 	python3 scripts/compare_timing.py $< $(ECO_SIGNOFF_TIMING)
 

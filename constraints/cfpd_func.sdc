@@ -2,7 +2,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-set clk_period 12.195
+set clk_period 10.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
 set_clock_uncertainty -setup 0.37 [all_clocks]

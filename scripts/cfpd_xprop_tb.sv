@@ -3,7 +3,7 @@
 // Four-state check that no control signal of cfpd is unknown after reset
 module cfpd_xprop_tb;
 
-  localparam real CLK_PERIOD_NS = 12.195;
+  localparam real CLK_PERIOD_NS = 10.0;
   localparam real RING_PERIOD_NS = 100.0;
   localparam real RING_INPUT_DELAY_NS = 5.0;
   localparam real RESET_MIN_NS = 400.0;

@@ -1,4 +1,5 @@
-# Spatial-coherence power Doppler engine, base revision: the specification's limits
+# Spatial-coherence power Doppler engine, 100 MHz speed grade: the specification's limits with the main clock at
+# 10.0 ns; every other figure is that of the 82 MHz grade
 
 kind = "block"
 kit = "sky130hd"
@@ -21,7 +22,7 @@ sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
-period_ns = 12.195
+period_ns = 10.0
 uncertainty_ns = [0.05, 0.37]
 
 [[timing.clock]]
@@ -50,7 +51,8 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
-# samples in, coherence out; every mode, so that a revision can narrow them by interface
+# samples in, coherence out: the chip's budgets keep their values at the faster clock; every mode, so that a revision
+# can narrow them by interface
 [[timing.port]]
 name = ["*"]
 modes = ["*"]
@@ -59,12 +61,12 @@ output_ns = [0.0, 4.3]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 15.0
 
-# sustained throughput with two tissue components: 100,000 pixels per second at 82 MHz
+# sustained throughput with two tissue components: 122,000 pixels per second at 100 MHz
 [[goal]]
 figure = "bench_cycles_per_pixel"
 max = 820
 
-# outline fixed at RTL freeze: cells and SRAMs at 48% of the core, a rectangle of about 3:2
+# outline of the 82 MHz grade, cells and SRAMs at 48% of the core, a rectangle of about 3:2
 [[goal]]
 figure = "die_area_um2"
 max = 7430000

@@ -1,3 +1,0 @@
-# Release 2.0 of the revision with the coherence port on the north edge, with the base's power goal while imaging
-include = ["signoff/cfpd_eco_lp.limits.toml", "signoff/cfpd_eco_lp.common.toml"]
-name = "cfpd_eco_lp"
