@@ -4,7 +4,7 @@ include tools/tools.mk
 TOP ?= cfpd
 DESIGN_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-FLOW_BUILD ?= build/lp
+FLOW_BUILD ?= build/hs
 RTL_FILES ?= $(DESIGN_FILES)
 export TOP FLOW_BUILD RTL_FILES
 
@@ -30,10 +30,10 @@ export NETLIST = $(FLOW_BUILD)/synth/$(TOP).v
 
 B = $(FLOW_BUILD)
 # Folder of the revision, which the files included below share
-ECO = build/eco_lp
+ECO = build/eco_hs
 LAYOUT_COMMON = flow/cells.tcl flow/settings.tcl flow/lib.tcl flow/setup.tcl $(wildcard $(FLOW_HOOKS)/*.tcl) $(SDC_FUNC)
 
-.PHONY: timing clock-report all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
+.PHONY: endpoint-groups timing clock-report all synth floorplan place clock route final gds views picture ci-flow check-floorplan check-floorplan-bad layout-script clean-flow FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes
@@ -87,7 +87,7 @@ $(B)/scan.odb: $(B)/scan.sum
 floorplan: $(B)/scan.odb
 
 # Placement
-$(B)/global.sum: flow/global_place.tcl flow/sram_interface.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(B)/scan.odb FORCE
+$(B)/global.sum: flow/global_place.tcl flow/coherence_region.tcl flow/sram_interface.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(B)/scan.odb FORCE
 	$(content_stamp)
 
 $(B)/global.odb: $(B)/global.sum
@@ -100,6 +100,17 @@ $(B)/placed.odb: $(B)/placed.sum
 	$(call layout,$(B)/logs/placed.log,flow/detail_place.tcl)
 
 place: $(B)/placed.odb
+
+# Slow-corner setup slack of each endpoint of a placed stage, counted by register group
+ENDPOINT_STAGE ?= placed
+ENDPOINT_SLACK_MAX ?= 1.0
+export ENDPOINT_SLACK_MAX
+$(B)/reports/%.endpoints_slow.tsv: $(B)/%.odb flow/placed_endpoints.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(B)/reports
+	ENDPOINT_STAGE=$* ENDPOINT_OUT=$@ $(call layout,$(B)/logs/endpoints_$*.log,flow/placed_endpoints.tcl)
+
+endpoint-groups: $(B)/reports/$(ENDPOINT_STAGE).endpoints_slow.tsv scripts/endpoint_groups.py
+	python3 scripts/endpoint_groups.py $<
 
 # Clock trees
 $(B)/clock.sum: flow/clock.tcl $(LAYOUT_COMMON) $(B)/placed.odb FORCE

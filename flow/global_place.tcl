@@ -3,6 +3,7 @@ set previous scan
 source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source flow/coherence_region.tcl
 source flow/sram_interface.tcl
 
 set density 0.62

@@ -41,6 +41,12 @@ set pin_rows {
     {south met2 1466.71 20.24 {clk ring_clk}}
 }
 
+# Coherence port and skid registers, kept in the macro-free north-east corner between the base's east pins and the
+# revision's north pins, so that coh_ready and the outputs are short reaches in both revisions. The normalizer's result
+# travels to them from register to register. Box in um.
+set coherence_cells {^u_output\.}
+set coherence_region {3170.0 2000.0 3310.0 2210.0}
+
 # Routing layers
 set signal_layers met1-met4
 set clock_layers met3-met4
