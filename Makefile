@@ -256,7 +256,7 @@ check-floorplan: $(B)/$(CHECK_STAGE).odb
 check-floorplan-bad: $(B)/placed.odb
 	@if $(MAKE) --no-print-directory check-floorplan CHECK_STAGE=placed CHECK_CASE=tests/cases/floorplan_faults.tcl; then \
 		echo "check-floorplan-bad: the faulty floorplan passed"; exit 1; fi
-	@for fault in "orientation FAILED: u_ens1" "pins FAILED: smp_valid" "chains FAILED: chain 3"; do \
+	@for fault in "orientation FAILED: u_ens1" "pins FAILED: smp_valid" "chains FAILED: chain 3" "coherence FAILED: u_output.coh_valid"; do \
 		grep -q "$$fault" $(B)/logs/check_floorplan.log || { echo "check-floorplan-bad: missed '$$fault'"; exit 1; }; done
 	@echo "check-floorplan-bad: the check found every planted fault"
 

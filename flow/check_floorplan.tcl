@@ -1,5 +1,5 @@
 # Holds a saved step to the floorplan and scan targets of the settings: outline, utilization, SRAM places and keep-outs,
-# pin places, scan chains and routing layers. CHECK_STAGE names the step; CHECK_CASE may name a script that alters the design first.
+# pin places, the coherence region, scan chains and routing layers. CHECK_STAGE names the step; CHECK_CASE may name a script that alters the design first.
 set previous $::env(CHECK_STAGE)
 source flow/setup.tcl
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
@@ -106,6 +106,24 @@ foreach row $pin_rows {
         }
         set position [expr {$position + $pitch}]
     }
+}
+
+# Coherence port registers inside their corner region
+lassign $coherence_region x0 y0 x1 y1
+set coherence_count 0
+foreach inst [[block] getInsts] {
+    if {![regexp $coherence_cells [$inst getName]]} {
+        continue
+    }
+    incr coherence_count
+    set box [$inst getBBox]
+    if {[microns [$box xMin]] < $x0 - 0.005 || [microns [$box yMin]] < $y0 - 0.005 ||
+        [microns [$box xMax]] > $x1 + 0.005 || [microns [$box yMax]] > $y1 + 0.005} {
+        fail coherence "[$inst getName] lies outside the region ($x0, $y0) to ($x1, $y1)"
+    }
+}
+if {$coherence_count == 0} {
+    fail coherence "no cell matches $coherence_cells"
 }
 
 # Scan chains: each from scan_in to scan_out, on one clock, never ending on a flop that only feeds another flop.

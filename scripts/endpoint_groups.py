@@ -44,7 +44,7 @@ def main():
                 continue
             group = group_of(pin) + (" (gate enable)" if gate else "")
             groups[group].append(slack)
-            units[group.split("/")[0] if "/" in group else "(top)"] += 1
+            units[group.split(".")[0]] += 1
     if rows == 0:
         sys.exit(f"endpoint_groups: {args.table} holds no endpoint")
 
