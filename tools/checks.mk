@@ -118,18 +118,27 @@ check-equiv: $(EQUIV_NETLIST) $(NETLIST) $(SRAM_LIB)
 		echo "check-equiv: $(EQUIV_NETLIST) is equivalent to the RTL"; \
 	else echo "check-equiv: FAILED on $(EQUIV_NETLIST), see $(CHECKS_BUILD)/equiv/eqcheck.out"; exit 1; fi
 
-# The case turns one NAND gate of the netlist into a NOR gate, which must be found as a difference (exit 1)
+# Each case turns one gate of the netlist into a NOR gate, which must be found as a difference (exit 1): the first
+# NAND of the register ring, and the ingest NAND that puts beat_count[0] on address bit 4 of u_ens0 to u_ens3. Both
+# cases run, and the target fails at the end if either passed or ended undecided.
+# Arguments: case, sed script
 EQUIV_BAD = $(CHECKS_BUILD)/equiv_bad
+equiv_bad = if ! { rm -rf $(EQUIV_BAD)_$(1)_netlist && mkdir -p $(EQUIV_BAD)_$(1)_netlist \
+		&& sed -f $(2) $(EQUIV_NETLIST) > $(EQUIV_BAD)_$(1)_netlist/cfpd.v; }; then \
+		echo "check-equiv-bad: FAILED, the $(1) case could not be applied"; failed=1; \
+	elif cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD)_$(1)_netlist/cfpd.v; then \
+		echo "check-equiv-bad: the $(1) case changed nothing"; failed=1; \
+	elif ($(call equiv,$(EQUIV_BAD)_$(1)_netlist/cfpd.v,$(EQUIV_BAD)_$(1))); then \
+		echo "check-equiv-bad: FAILED, the changed $(1) gate passed"; failed=1; \
+	elif test "$$(cat $(EQUIV_BAD)_$(1)/status 2>/dev/null)" != 1; then \
+		echo "check-equiv-bad: FAILED, eqcheck ended without a difference in the $(1) case"; failed=1; \
+	else echo "check-equiv-bad: the check found the changed $(1) gate"; fi
 
 check-equiv-bad: $(EQUIV_NETLIST) $(NETLIST) $(SRAM_LIB)
-	@rm -rf $(EQUIV_BAD)_netlist && mkdir -p $(EQUIV_BAD)_netlist
-	@sed -f tests/cases/checks/equiv_changed_gate.sed $(EQUIV_NETLIST) > $(EQUIV_BAD)_netlist/cfpd.v
-	@if cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD)_netlist/cfpd.v; then echo "check-equiv-bad: the case changed nothing"; exit 1; fi
-	@if ($(call equiv,$(EQUIV_BAD)_netlist/cfpd.v,$(EQUIV_BAD))); then \
-		echo "check-equiv-bad: FAILED, the changed gate passed"; exit 1; fi
-	@test "$$(cat $(EQUIV_BAD)/status 2>/dev/null)" = 1 || { \
-		echo "check-equiv-bad: FAILED, eqcheck ended without a difference"; exit 1; }
-	@echo "check-equiv-bad: the check found the changed gate"
+	@failed=0; \
+	$(call equiv_bad,ring,tests/cases/checks/equiv_changed_gate.sed); \
+	$(call equiv_bad,datapath,tests/cases/checks/equiv_changed_datapath_gate.sed); \
+	test $$failed = 0
 
 # Locked bench on the RTL with the SRAM clock rule bound into every SRAM wrapper, assertions on. A run passes on exit 0
 # with BENCH PASS as the bench's last line and no error, since the simulator prints its own warnings after the bench.
