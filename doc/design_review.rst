@@ -388,3 +388,80 @@ of the recording runs (sign-offs 13 to 15 in the table of runs).
      - hold items at ss and ff in both modes, on both revisions
      - hold +0.098 ns at ff in both modes on both revisions (+0.463 ns at
        ss; +0.441 ns with the port budgets against a reference register)
+
+Release 3.0: 100 MHz speed grade
+--------------------------------
+
+The plan's release 3.0 section was reviewed against the requirements, the
+locked limits of the grade and, as evidence, the released sources, the
+specification and the final endpoint reports of release 2.0. The reviewer
+checked the port budgets at 10.0 ns, the revision's ``coh_ready`` figure, the
+SRAM read and hold margins and the power scaling and found them consistent.
+The rows below are the faults that the review showed. The trial and the
+layouts are in the run record "Release 3.0: 100 MHz speed grade".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 24 14 14
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - result
+   * - S1
+     - Both halves of each multiply fail at 10.0 ns on the release 2.0
+       layout (projector -1.53 and -1.04 ns, lane -1.35 and -1.00 ns, rsqrt
+       -1.61 and -0.98 ns, pair scaling -1.34 and -0.16 ns), so one added
+       register per multiply cannot close them.
+     - serious
+     - A cut on both sides of each multiply, or a new stage with the existing
+       register moved, if placed timing at 10.0 ns asks for it. Those figures
+       come from a netlist synthesized and repaired for 12.195 ns. The same
+       RTL synthesized for 10.0 ns meets the period at placement, so no stage
+       was added.
+     - synthesis at 10.0 ns and placed slow-corner timing before the tree,
+       by register group, both halves of each multiply; sign-off's slack
+       check on the routed layout
+     - placed +0.627 ns with no failing endpoint (the 12.195 ns netlist:
+       181 below zero before placement repair, none after); worst multiply
+       half +0.242 ns routed; sign-off setup +0.243 ns
+   * - S2
+     - Paths with no multiplier fail too: the lane's 29-bit accumulate
+       (-0.46 ns), the lag totals (-0.46 ns), the coherence sum (-0.58 ns)
+       and the operand exponent (-0.74 ns), and no added stage applies to a
+       loop.
+     - serious
+     - RTL for the loops if placed timing at 10.0 ns asks for it. With the
+       netlist synthesized for the period every one of them has slack, so
+       the loops stay as they are.
+     - placed and routed slow-corner timing of the lane sum, lag total,
+       coherence sum and operand exponent groups
+     - placed +0.926, +1.384, +0.794 and +0.722 ns; routed +0.990, +1.368,
+       +1.263 and +0.706 ns
+   * - S3
+     - Added stages lengthen the projector's cycle count an element (10.7
+       cycles a pixel for each cycle at K = 3, limit 1,100) and the rsqrt
+       conversion, which can outgrow its step counter and the 16-entry
+       pending-pair queue.
+     - serious
+     - At most 4 added cycles an element, or overlap of one element's drain
+       with the next one's first pass, and the queue and converter count from
+       the cycle model. Release 3.0 adds no stage, so the model and every
+       count stand, and the queue's overflow assertion stays.
+     - the k1, workload and k3 bench runs at 10.0 ns against 811.6, 811.9 and
+       1,050.3 cycles a pixel; the overflow assertion in the project's bench
+       runs with assertions (``make check-sram-clock``)
+     - see the recording run in the run record
+   * - S4
+     - Placement times ideal clocks, so the -0.5 ns bar cannot see clock-gate
+       enables, which lose up to 1.34 ns once the tree reaches a gate before
+       its registers.
+     - minor
+     - Gate enables are held to +0.9 ns at placement and read again after the
+       tree.
+     - ``make endpoint-groups`` on the placed layout (enables below +0.9 ns
+       count as failing); the gate enables of the final timing; sign-off's
+       gating items at ss
+     - worst enable +2.263 ns placed, +1.511 ns after the tree

@@ -11,18 +11,18 @@ behaviour are in "Interface of the coherence engine", the floorplan in the
 specification (section "Floorplan"), and the revision in "Revision with the
 coherence port on the north edge".
 
-Release 2.0 is a new implementation of both revisions from the clock-gated RTL
-of the release 1.1 function: ``cfpd_lp`` (base) and ``cfpd_eco_lp``
-(revision). Its ports, pins, outline, register map and timing budgets are
-those of release 1.1, so a top level built around a release 1.1 view takes the
-release 2.0 view in its place, but every cell and the clock trees are new.
-What changes for integration is below under "Release 2.0".
+Release 3.0 is the 100 MHz speed grade: ``clk`` at 10.0 ns, a new
+implementation of both revisions from the release 2.0 RTL, ``cfpd_hs`` (base)
+and ``cfpd_eco_hs`` (revision). Its ports, pins, outline, register map and port
+budgets in ns are those of release 2.0, so a top level built around a release
+2.0 view takes the release 3.0 view in its place, but every cell and the clock
+trees are new. What changes for integration is below under "Release 3.0".
 
 Views
 -----
 
-``make views`` builds the base's views into ``build/lp/final/`` and
-``make eco-views`` the revision's into ``build/eco_lp/final/``, each from the
+``make views`` builds the base's views into ``build/hs/final/`` and
+``make eco-views`` the revision's into ``build/eco_hs/final/``, each from the
 committed sources (the revision's from the base's routed database, which make
 builds first). Both folders hold the same files.
 
@@ -77,13 +77,13 @@ The SRAM macros have Liberty data at tt, 1.8 V and 25 C only, and the
 constraints derate them by just 10%. Every path into and out of the macros
 is therefore also timed with derates from the kit's flip-flops: 2.089 on the
 read delay at ss, 0.619 at ff, and the macro's setup and hold times grown by
-0.167 ns at ss and 0.028 ns at ff. On ``cfpd_lp`` the worst slacks are
-+5.060 ns on the read data at ss and +0.353 ns hold into the macros at ff
-(run record "SRAM derates from the kit's flip-flops", section "Release
-2.0"). These are estimates. The read path is met up to about 14.7 times the
-typical read delay, and hold into the macros while the macro's hold time at ff
-stays below +0.325 ns, so an SRAM model at ss and ff can be judged against
-those limits.
+0.167 ns at ss and 0.028 ns at ff. On ``cfpd_hs`` and ``cfpd_eco_hs`` the
+worst slacks are +3.925 ns on the read data at ss, in its 5.0 ns half period,
+and +0.357 ns hold into the macros at ff (run record "SRAM derates from the
+kit's flip-flops", section "Release 3.0 at 10.0 ns"). These are estimates.
+An SRAM model at ss and ff can be judged against them: its read delay may
+grow by about 3.9 ns over the derived figure, and its hold time at ff by
+about 0.3 ns.
 
 Pins
 ----
@@ -342,7 +342,7 @@ and what each step of the recovery saved, are in the run record "Power".
 Clocks, resets and test
 -----------------------
 
-``clk`` runs at 82 MHz and ``ring_clk`` at 10 MHz with no phase relation. The
+``clk`` runs at 100 MHz and ``ring_clk`` at 10 MHz with no phase relation. The
 top must allow for the block's insertion delay, measured at the registers and
 SRAMs without derates. The revision's clock trees are those of the base, cell
 for cell.
@@ -354,15 +354,16 @@ for cell.
      - ss, min / mean / max (ns)
      - ff, min / mean / max (ns)
    * - ``clk``
-     - 2.570 / 3.256 / 3.517
-     - 0.940 / 1.200 / 1.285
+     - 2.374 / 3.051 / 3.180
+     - 0.908 / 1.148 / 1.199
    * - ``ring_clk``
-     - 1.418 / 1.425 / 1.436
-     - 0.519 / 0.529 / 0.539
+     - 1.675 / 1.700 / 1.735
+     - 0.596 / 0.620 / 0.646
 
-The earliest ``clk`` sinks are the 360 clock gates, reached 2.175 to 2.933 ns
-after the port at ss. With the 5% derates the ``clk`` latency spans 2.441 to
-3.693 ns at ss. The
+The earliest ``clk`` sinks are the 360 clock gates, reached 1.947 to 2.731 ns
+after the port at ss. With the 5% derates the ``clk`` latency spans 2.256 to
+3.339 ns at ss. The 87 ``clk`` port registers arrive at 2.974 ns on average at
+ss with 0.074 ns of skew (``runs/clock_cfpd_hs.txt``). The
 port budgets count from the mean arrival at the port registers:
 
 .. list-table::
@@ -392,12 +393,12 @@ number at each corner. The resolved constraints in the hand-off state it at
 ss, and sign-off and the final timing reports read it at every corner. The
 layout steps, which hold both corners in one session, count from the register
 clock pin nearest the mean. The layout tool times that pin's path with the
-clock derates, and so read every output port up to 0.25 ns below sign-off,
-on the safe side. Against a reference register instead of the number,
-sign-off read the output ports 0.16 ns more optimistic at ss and 0.06 ns at
-ff. The worst coherence output of the revision has +2.652 ns of setup slack
-at ss (run record "Flow timing against sign-off", section "Release 2.0: the
-port reference registers").
+clock derates, and so read the port paths up to 0.27 ns below sign-off, on
+the safe side; at 10.0 ns no port path comes near the repair's margin in
+those steps, so the reading adds no cell (run record "Release 3.0: 100 MHz
+speed grade"). In the revision at ss the coherence outputs keep +1.208 ns of
+setup slack at 5.5 ns, the sample inputs +0.957 ns at 6.1 ns and
+``coh_ready`` +0.652 ns, by the flow's final timing.
 
 Both resets need four ``ring_clk`` cycles low with both clocks running.
 

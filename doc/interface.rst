@@ -27,7 +27,8 @@ would lose or repeat a value under the valid/ready rule.
    * - ``clk``
      - in
      - south
-     - main clock, 82 MHz (12.195 ns)
+     - main clock, 100 MHz (10.0 ns) in release 3.0, 82 MHz (12.195 ns)
+       before
    * - ``rst_n``
      - in
      - south

@@ -3,8 +3,8 @@ Revision with the coherence port on the north edge
 
 The top level moves the scan converter, which takes the coherence bus, to the
 block's north side and tightens the budgets of both streaming ports. The
-revision serves that floorplan (``cfpd_eco_lp`` in release 2.0, made from the
-base ``cfpd_lp``). It has the same RTL, the same clock trees and the same
+revision serves that floorplan (``cfpd_eco_hs`` in release 3.0, made from the
+base ``cfpd_hs``). It has the same RTL, the same clock trees and the same
 placement as the base, and differs only in
 where the 34 coherence pins stand and in the buffers that drive them. Both
 revisions are delivered, because the top's floorplan still waits for its
@@ -20,7 +20,10 @@ the free corner above the macro-free east column, on met2 from x = 3,206.89 to
 bit 0 up (the integration notes give every pin). Every other pin keeps its
 shape and place.
 
-The registers behind the port do not move. Each coherence port gets a new
+The registers behind the port do not move. Since release 3.0 the base keeps
+them in the north-east corner between both pin groups (section "Floorplan" of
+the specification), so the new pins are about 150 um from them instead of
+about 1.2 mm. Each coherence port gets a new
 buf_2 in the top row under its pin, driven by the base's port buffer at the
 east edge, and 16 of those old buffers, which now see up to 390 um of wire,
 get a buf_2 beside them to keep their slew in the limit.
@@ -44,7 +47,8 @@ and removed cells together, and the revision used 50 in release 1.0. On the
 release 2.0 base the same script adds the 34 port buffers and 14 slew buffers,
 48 cells by sign-off's count, and the router's antenna repair 2 diodes; no
 cell moves or changes size, and the frozen check finds the clock tree
-unchanged.
+unchanged. On the release 3.0 base it adds 34 port buffers and 14 slew
+buffers, 48 cells, and no diode.
 
 Budgets
 -------
@@ -62,13 +66,17 @@ At ss the coherence outputs keep 2.83 ns of slack at 5.5 ns, the sample inputs
 release 1.0 revision in ``runs/eco.rst``. In release 2.0 the coherence outputs
 keep 2.815 ns at ss against a reference register (sign-off 15), and
 2.652 ns against the mean arrival as a number, as the constraints state it
-since commit ``d823b0c``.
+since commit ``d823b0c``. At 10.0 ns the same budgets leave less: the flow's
+final timing of the release 3.0 revision reads +1.168 ns on the coherence
+outputs, +0.777 ns on the sample inputs and +0.471 ns on ``coh_ready`` at ss,
+where a 10.0 ns reading of the release 2.0 revision, with its port registers
+1 mm away, gave -0.24 ns on ``coh_ready``.
 
 How it is made
 --------------
 
 The revision is a script on the base's routed database, in saved stages under
-``build/eco``:
+``build/eco_hs``:
 
 #. ``eco/pins.tcl`` places the pins of the settings, adds a port buffer at
    each, repairs slew and capacitance on the changed nets alone with every

@@ -9,7 +9,7 @@ slow-time vector, correlates the filtered elements at lags 1 to 6, normalizes
 each pair by the two elements' energies and sums the averages of lags 1 to M
 into one 16-bit coherence value, where the largest lag M (1 to 6) is a register
 field. It is built in sky130 (sky130hd cells and
-sky130_sram_2kbyte_1rw1r_32x512_8 macros) for an 82 MHz clock and is handed to
+sky130_sram_2kbyte_1rw1r_32x512_8 macros) for a 100 MHz clock and is handed to
 chip integration as one flat hard macro. The ports, the register ring and the
 reset behaviour are given in "Interface of the coherence engine".
 
@@ -365,7 +365,8 @@ Throughput
 
 The sustained workload runs K = 2 with ``coh_ready`` high and prints
 ``FIGURE cycles_per_pixel N``, measured between the first and last coherence
-outputs. The limit is 820 cycles, which is 100,000 pixels a second at 82 MHz.
+outputs. The limit is 820 cycles, which is 122,000 pixels a second at 100 MHz
+(100,000 at the 82 MHz of releases 1.0 to 2.0).
 The testbench fails a run above 820 cycles at K = 1 or 2, and above 1,100 at
 K = 3.
 A single lost round a pixel gives 828 and fails it. A tile takes 1,024 beats at
@@ -389,7 +390,7 @@ Clocks, resets and modes
      - shift period
      - domain
    * - ``clk``
-     - 12.195 ns
+     - 10.0 ns
      - 50 ns
      - every datapath register and all ten SRAMs
    * - ``ring_clk``
@@ -787,8 +788,8 @@ of the ten SRAMs (50 mW), the allowance of the IR budget.
      - ``power_mw``
      - block's own estimate
    * - sustained imaging
-     - at most 105 mW
-     - at most 55 mW
+     - at most 120 mW (105 mW at 82 MHz)
+     - at most 70 mW (55 mW at 82 MHz)
    * - idle
      - at most 70 mW
      - at most 20 mW
@@ -808,16 +809,16 @@ Four sign-off configurations cover the power of both revisions.
    * - configuration
      - run
      - power goal
-   * - ``cfpd_lp``
+   * - ``cfpd_hs``
      - whole sign-off of the base, sustained window
      - sustained
-   * - ``cfpd_lp_idle``
+   * - ``cfpd_hs_idle``
      - whole sign-off of the base, idle window
      - idle
-   * - ``cfpd_eco_lp``
+   * - ``cfpd_eco_hs``
      - whole sign-off of the revision, sustained window
      - sustained
-   * - ``cfpd_eco_lp_idle``
+   * - ``cfpd_eco_hs_idle``
      - power and IR checks of the revision, idle window
      - none, the figure is recorded
 
@@ -894,6 +895,15 @@ two clocks enter from the south edge in the gap between the middle SRAMs of the
 south row, on met2. The west and east pins stand 2.72 um apart, the south pins
 14.26 um and the two clocks 20.24 um, every pin on a routing track.
 
+The coherence output unit (its port and skid registers and their logic) is kept
+in a region of the macro-free north-east corner, from (3,170, 2,000) to
+(3,310, 2,210) um. That corner lies between the base's east pins (y from 1,942
+um) and the revision's north pins (x about 3,210 um), so ``coh_ready`` and the
+outputs are short reaches in both revisions, and the normalizer's result
+travels to the skid register from a register of its own. Without the region
+the placer pulled these registers toward the normalizer, about 1.2 mm from the
+pins.
+
 Signals route on met1 to met4. The grid has met1 rails, met4 stripes 1.6 um wide
 every 54.28 um and met5 straps 3.2 um wide every 54.4 um that run the full
 width of the die, with the supply pins on met5. Each SRAM keeps its own met4
@@ -915,6 +925,17 @@ failing test, named in its commit. Release 2.0 changes the RTL to gate clocks
 for power (section "Clock gating and power") inside the same outline. Its
 netlist has 42,713 cells (12,640 registers and 361 clock gates), against 42,862
 in release 1.1.
+
+Release 3.0, the 100 MHz grade, keeps the release 2.0 RTL. Synthesized for the
+10.0 ns period, the netlist has 46,863 cells (the same 12,640 registers) and
+522,174 um2 of standard cells, 3.5% more area than at 12.195 ns, because
+synthesis picks faster adders and stronger cells. Placed, that netlist meets
+10.0 ns at ss by +0.64 ns before the clock tree, and the multiplier and
+accumulate groups that a 10.0 ns reading of the release 2.0 layout counted as
+failing all have positive slack (runs record "Release 3.0: 100 MHz speed
+grade"). No stage is added, so the pipeline, every cycle count of the
+throughput and queue-depth sections and the queue's overflow assertion stand as
+they are.
 
 Unit interfaces
 ---------------

@@ -348,3 +348,33 @@ use ideal clocks.
      - 0
      - 48.9%; 103.68 mW sustained, 57.60 mW idle
      - release.rst
+   * - trial at 10.0 ns, netlist synthesized for 12.195 ns
+     - ``ed2712e``
+     - detailed placement
+     - -2.226 at global placement, +0.466 placed
+     - -34.089, then 0
+     - +0.570
+     - not run
+     - not run
+     - 42,713 cells in synthesis
+     - speed_grade.rst
+   * - trial at 10.0 ns, netlist synthesized for 10.0 ns, no coherence region
+     - ``e3a555c``
+     - final layout; power check alone
+     - +0.802 placed, +0.584 final (flow)
+     - 0
+     - +0.103
+     - not read
+     - 0 router
+     - 46,863 cells in synthesis; 115.69 mW sustained
+     - speed_grade.rst
+   * - ``cfpd_hs`` and ``cfpd_eco_hs``, coherence region in the north-east corner
+     - ``5e8b768``
+     - final layouts and views; sign-off's slack, electrical and clocks checks alone
+     - +0.627 placed, +0.242 final (flow), +0.243 (sign-off)
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0 router
+     - 49%; 48 cells added by the edit
+     - speed_grade.rst

@@ -215,6 +215,48 @@ failed. The case now gives the gate 0.6 ns in every scene, 0.3 ns being close
 to the gate's own delay at ss, and the report fails at -0.154 ns of hold and
 names the miss.
 
+Release 3.0 at 10.0 ns
+----------------------
+
+At 10.0 ns the read data has a half period of 5.0 ns from the falling edge to
+its capture register. ``make sram-margin`` and ``make sram-margin-eco`` on the
+layouts of commit ``5e8b768`` give the same figures on both revisions, since
+the revision changes no path to or from a macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - check
+     - as constrained (ns)
+     - derived derates (ns)
+   * - into the macros (worst, address)
+     - ff
+     - hold
+     - +0.385
+     - +0.357
+   * - into the macros (worst, address)
+     - ss
+     - setup
+     - +7.713
+     - +7.546
+   * - out of the macros (read data)
+     - ss
+     - setup
+     - +4.325
+     - +3.925
+   * - out of the macros (read data)
+     - ff
+     - hold
+     - +5.031
+     - +4.921
+
+``clk0`` leads its input registers' clock by 0.286 to 0.373 ns at ss and
+0.100 to 0.135 ns at ff on every macro. The shorter period takes 1.1 ns off
+the read path against release 2.0 (+5.060 ns at 12.195 ns), and hold into the
+macros stays above the +0.05 ns bar by 0.31 ns.
+
 What was not checked
 --------------------
 

@@ -1,0 +1,237 @@
+Release 3.0: 100 MHz speed grade
+================================
+
+Release 3.0 implements both revisions again at a 10.0 ns ``clk`` period from
+the release 2.0 sources. These runs decided what the RTL and the flow had to
+change. Each layout took about 2.5 minutes from synthesis to the final
+database at eight threads. Slack is at ss in the functional mode, from the
+flow's own timing unless a row names sign-off.
+
+The trial at 10.0 ns
+--------------------
+
+The plan had read the final endpoint report of release 2.0 against a 10.0 ns
+period and counted 585 failing endpoints, most of them in the multipliers of
+the projector units, the lanes, the rsqrt converter and the pair scaling. That
+report comes from a netlist synthesized and repaired for 12.195 ns, so we first
+placed both netlists of the unchanged RTL at 10.0 ns on the release 2.0
+floorplan, with scan flops, clock gates, 5% OCV and 0.37 ns of uncertainty in
+the timing. ``make endpoint-groups`` counts the endpoints below zero by
+register group, and a clock-gate enable below +0.9 ns counts as failing,
+because the tree later reaches a gate up to about a nanosecond before its
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - global placement
+     - after placement repair
+   * - synthesized for 12.195 ns (release 2.0)
+     - 42,713
+     - -2.226 ns, 181 endpoints (projector 82, correlator 56, normalizer 37,
+       ingest 6)
+     - +0.466 ns, none
+   * - synthesized for 10.0 ns
+     - 46,863
+     - +0.479 ns, none
+     - +0.627 ns, none
+
+Both netlists meet the bar of -0.5 ns before the tree, and the one
+synthesized for the period meets it without the placement repair. Synthesis
+at 10.0 ns spends 4,150 cells and 3.5% of standard-cell area (522,174 against
+504,714 um2) on faster adders and stronger cells. The worst enable of a clock
+gate has +2.263 ns at placement and +1.511 ns after the tree, so no enable
+comes near the +0.9 ns bar.
+
+The groups that the plan named, by worst slack (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 12.195 ns netlist, global placement
+     - 12.195 ns netlist, placed
+     - 10.0 ns netlist, placed
+     - 10.0 ns netlist, routed
+   * - projector half products ``half_rr_low`` / ``half_ri_low``
+     - -0.282 / -0.280
+     - +0.634 / +0.662
+     - +0.638 / +0.693
+     - +0.458 / +0.242
+   * - projector accumulator ``total_re``
+     - -0.289
+     - +0.565
+     - +0.795
+     - +0.358
+   * - lane first products ``product_i_high`` / ``product_q_high``
+     - -0.662 / -0.642
+     - +0.796 / +0.669
+     - +0.892 / +1.016
+     - +1.240 / +0.948
+   * - lane second product ``product``
+     - -0.502
+     - +0.536
+     - +0.973
+     - +1.205
+   * - lane accumulate ``sum``
+     - +0.397
+     - +0.604
+     - +0.926
+     - +0.990
+   * - rsqrt partial products ``partial_low`` / ``partial_high``
+     - -0.353 / -0.295
+     - +0.631 / +0.575
+     - +0.731 / +0.772
+     - +0.323 / +0.406
+   * - rsqrt factor
+     - -0.215
+     - +0.546
+     - +0.698
+     - +0.969
+   * - pair scaling ``partial_high_low`` / ``product``
+     - -0.357 / +0.146
+     - +0.615 / +0.805
+     - +0.804 / +1.137
+     - +0.388 / +1.058
+   * - lag totals
+     - +0.497
+     - +0.703
+     - +1.384
+     - +1.368
+   * - coherence sum
+     - +0.265
+     - +0.603
+     - +0.794
+     - +1.263
+   * - operand exponent
+     - +0.308
+     - +0.793
+     - +0.722
+     - +0.706
+
+Every group named in the plan, both halves of each multiply included, has
+positive slack once the netlist is synthesized for the period. We therefore
+changed no RTL. A stage added to a multiply would cost latency in the cycle
+budget and registers in the power goal, and the timing does not ask for it.
+The pipeline and every cycle count of the specification stand, and the bench
+measures them again at 10.0 ns in the recording run below.
+
+Coherence port registers
+------------------------
+
+In both layouts of release 2.0 the placer left the coherence port and skid
+registers near the normalizer, about 1.2 mm from the pins; in the unchanged
+floorplan at 10.0 ns they stood at (2,005, 1,725) um on average. The
+floorplan now keeps the 181 cells of ``cfpd_output`` in a region from (3,170,
+2,000) to (3,310, 2,210) um, between the base's east pins and the revision's
+north pins. A first region reaching down to y = 1,900 um let them settle at
+its south-west corner, 300 um from the north pins, so the region was cut back
+to the corner. The floorplan check holds every cell of the unit to the region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - port registers, mean (um)
+     - base ``coh_ready`` (ns)
+     - revision ``coh_ready`` / outputs / samples (ns)
+   * - no region
+     - (2,005, 1,725)
+     - not read
+     - about -0.24, from the 82 MHz figure less 2.195 ns
+   * - region (3,170, 2,000) to (3,310, 2,210)
+     - in the corner
+     - +1.232
+     - +0.652 / +1.208 / +0.957
+
+The revision's figures are the flow's final timing with the budgets counted
+from the mean clock arrival as a number, as sign-off counts them.
+
+Layout of ``cfpd_hs``
+---------------------
+
+With the region the layout reached these slacks at its steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup (ns)
+     - hold (ns)
+   * - global placement
+     - +0.479
+     - +0.425
+   * - detailed placement with repair
+     - +0.627
+     - +0.575
+   * - clock tree
+     - +0.463
+     - +0.350
+   * - global route with repair
+     - +0.190
+     - +0.450
+   * - routed and repaired
+     - -0.010
+     - +0.413
+   * - final timing, each corner alone on extracted parasitics
+     - +0.242
+     - +0.109 at ff
+   * - sign-off's slack check (``--only slack,electrical,clocks``)
+     - +0.243
+     - +0.109
+
+The layout steps keep a small setup margin in hand and read the routed wires a
+little worse, hence the -0.010 ns. The worst paths at every step are the
+projector's half products, from an operand register through a 24-bit array
+of full adders, and the rsqrt and pair-scaling partial products. The tree has
+1,372 cells on ``clk``, an insertion delay of 3.051 ns on average at ss and a
+skew of 0.074 ns at the port registers (``runs/clock_cfpd_hs.txt``). The
+revision's edit added 34 port buffers and 14 slew buffers, 48 cells, with no
+diode, and moved or resized nothing.
+
+Port reading of the layout steps
+--------------------------------
+
+The layout steps hold both corners in one session, so their repair counts the
+port budgets from the register clock pin nearest the mean, and their timer
+adds that pin's clock derates. At 10.0 ns this reads the ports lower than
+sign-off does:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - layout steps (ns)
+     - final timing, mean as a number (ns)
+   * - base ``coh_ready``
+     - +0.962
+     - +1.232
+   * - base ``smp_ready``
+     - +1.906
+     - +1.965
+   * - revision ``coh_ready``
+     - +0.471
+     - +0.652
+   * - revision ``smp_tile_start`` (6.1 ns)
+     - +0.777
+     - +0.957
+   * - revision ``coh_valid`` (5.5 ns)
+     - +1.168
+     - +1.208
+
+This costs nothing in either revision. In the base every port path reads
+above +0.9 ns in the steps, far above the 0.05 ns that setup repair keeps in
+hand, so the reading puts no cell on a port path. The revision's edit repairs
+only slew and capacitance on the changed nets, never timing, so the reading
+decides nothing there. The layout steps are therefore left as they are.
+
+Antenna loads on clock nets
+---------------------------
+
+The router's antenna repair adds ``antload*`` cells, buffers with open outputs,
+beside long nets. In release 2.0 two of them sat on clock nets. A query of the
+final ``cfpd_hs`` finds 34, every one on a signal net driven by a repair buffer
+or a logic cell, and none on a net of either clock tree. None needs replacing,
+and the revision adds none.
