@@ -153,5 +153,13 @@ sram_clock_bench = poppy sim --top $(BENCH_TOP) --threads $(SIM_THREADS) -DFUNCT
 	status=$$?; test $$status -eq 0 && test "$$(grep -v '^poppy:' $(3) | tail -n 1)" = "BENCH PASS" \
 	&& ! grep -q '^ERROR' $(3)
 
+# Locked bench on the RTL with the latency probe bound into cfpd, assertions on, passing as above
+# Arguments: RTL sources and the probe, plusargs, log
+latency_bench = poppy sim --top $(BENCH_TOP) --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY= -nospecify \
+	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODEL) $(1) \
+	$(BENCH_FILES) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1; \
+	status=$$?; test $$status -eq 0 && test "$$(grep -v '^poppy:' $(3) | tail -n 1)" = "BENCH PASS" \
+	&& ! grep -q '^ERROR' $(3)
+
 # First errors of a bench log
 sram_clock_errors = grep -A1 '^ERROR' $(1) | head -n 6
