@@ -278,5 +278,6 @@ include eco.mk
 include mutants.mk
 include sram.mk
 include sram_clock.mk
+include latency.mk
 include sensitive.mk
 include layouts.mk
