@@ -282,9 +282,13 @@ module cfpd_xprop_tb;
     ring_in = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
+
+    // At 10.0 ns a clk edge falls in this same instant and may still see the unknown state, so the
+    // assertions start one nanosecond later, with the reset length unchanged.
+    #1.0;
     $asserton(0, dut);
 
-    #(RESET_MIN_NS);
+    #(RESET_MIN_NS - 1.0);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     watching = 1'b1;
