@@ -407,6 +407,56 @@ Scan has nine chains. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``scan_en`` high, and the scan ports have 20 ns on each side. ``scan_mode`` must
 be low in functional use, since it takes both resets straight from the pins.
 
+Release 3.0
+-----------
+
+Release 3.0 is a speed grade, not a new function. For the chip team the
+differences from release 2.0 (82 MHz) are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0, 82 MHz
+     - release 3.0, 100 MHz
+   * - ``clk`` period
+     - 12.195 ns
+     - 10.0 ns
+   * - pixels a second at K = 2 (811.9 cycles a pixel)
+     - about 101,000
+     - about 123,000
+   * - port budgets
+     - 4.9 ns in, 4.3 ns out; revision 6.1 and 5.5 ns
+     - the same in ns, so the block keeps 4.73 ns of a sample input's
+       10.0 ns (3.53 ns in the revision)
+   * - latency, a tile's first beat to its first output (sustained)
+     - 5,174 cycles, 63.1 us
+     - 5,174 cycles, 51.7 us
+   * - sustained power, 5 mW a SRAM included
+     - 103.68 mW
+     - 116.06 mW (own estimate 66.06 mW)
+   * - idle power
+     - 57.60 mW
+     - 58.83 mW (own estimate 8.83 mW)
+   * - ``clk`` insertion delay at ss, mean
+     - 3.256 ns
+     - 3.051 ns
+   * - standard cells in synthesis (sign-off's count)
+     - 42,703
+     - 46,853, synthesized for the shorter period
+
+The pins, the outline, the register map, the scan chains and the clock gating
+are those of release 2.0, so a top level built around a release 2.0 view
+takes the release 3.0 view in its place, with the new Liberty views and
+clock latencies. The cycle counts do not change, because the RTL is the same:
+only the netlist, synthesized for 10.0 ns, and the layout are new. The
+coherence port and skid registers now stand in the north-east corner next to
+the pins of both revisions. The latency through the block in cycles is in
+the run record "Latency through the block". Energy a pixel while imaging is
+536 nJ of the block's own estimate (942 nJ with the 5 mW a SRAM),
+against 531 nJ (1,027 nJ) at 82 MHz: the same work a pixel costs about the
+same energy, and power grows with the rate.
+
 Release 2.0
 -----------
 

@@ -378,3 +378,43 @@ use ideal clocks.
      - 0 router
      - 49%; 48 cells added by the edit
      - speed_grade.rst
+   * - sign-off 16, ``cfpd_hs``
+     - ``5e8b768``
+     - recording run, PASS (29 checks)
+     - +0.243
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0
+     - 46,853 cells in synthesis; 116.06 mW sustained (goal 120)
+     - speed_grade.rst
+   * - sign-off 17, ``cfpd_hs_idle``
+     - ``5e8b768``
+     - recording run, PASS (29 checks), power over the idle window
+     - +0.243
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0
+     - 58.83 mW idle (goal 70)
+     - speed_grade.rst
+   * - sign-off 18, ``cfpd_eco_hs``
+     - ``5e8b768``
+     - recording run, PASS (30 checks), frozen tree; idle run 18 beside it (power and IR alone)
+     - +0.243
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0
+     - 48 cells added; 116.07 mW sustained, 58.84 mW idle
+     - speed_grade.rst
+   * - latency through the block
+     - ``98df465``
+     - bench runs k1, workload and k3 on the RTL with a bound probe
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 5,174 cycles from a tile's first beat to its first output (sustained)
+     - latency.rst

@@ -1,6 +1,114 @@
 Power
 =====
 
+Release 3.0: 100 MHz grade
+--------------------------
+
+Release 3.0 runs the release 2.0 RTL at 10.0 ns, with a netlist synthesized
+for that period and new layouts of both revisions. Every figure is at tt,
+1.80 V and 25 C, from sign-off's power check in the recording runs at commit
+``5e8b768`` (sign-offs 16 to 18 and the revision's idle run), with the
+activity of the final netlist's ``test=workload`` run at 10.0 ns over the
+windows that the bench prints. The tables come from
+``scripts/power_breakdown.py`` (``make power-tables``), and glitches are not
+counted. Each total holds the 50 mW of the plan's 5 mW for each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - goal at 100 MHz
+     - ``cfpd_hs``
+     - ``cfpd_eco_hs``
+     - ``cfpd_lp``, release 2.0 at 82 MHz
+   * - sustained imaging
+     - at most 120 mW (70 own)
+     - 116.06 mW (66.06 own)
+     - 116.07 mW (66.07 own)
+     - 103.68 mW (53.68 own)
+   * - idle, clocks running
+     - at most 70 mW (20 own)
+     - 58.83 mW (8.83 own)
+     - 58.84 mW (8.84 own), no goal
+     - 57.60 mW (7.60 own)
+   * - energy a pixel while imaging, own estimate
+     - none
+     - 536 nJ (811.9 cycles of 10.0 ns)
+     - 536 nJ
+     - 531 nJ (811.9 cycles of 12.195 ns)
+   * - IR drop, worst rail, sustained and idle
+     - at most 3%
+     - 0.409% (7.36 mV), 0.220% (3.97 mV)
+     - 0.409% (7.36 mV)
+     - 0.363%, 0.219%
+
+The same work a pixel costs about the same energy, so the block's own power
+grows with the rate. Release 2.0's 53.68 mW at 100/82 of its pixel rate would
+be 65.47 mW, and the layout at 10.0 ns measures 66.06 mW. The 0.59 mW beyond
+the scaling is what the shorter period costs, by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 2.0 (mW)
+     - scaled to 100 MHz (mW)
+     - release 3.0 (mW)
+     - beyond the scaling (mW)
+   * - combinational cells
+     - 20.33 (38,859 cells)
+     - 24.79
+     - 25.34 (42,067 cells)
+     - +0.55
+   * - flip-flops
+     - 16.72
+     - 20.39
+     - 20.63
+     - +0.24
+   * - clock tree, gated subtrees
+     - 5.53
+     - 6.74
+     - 6.95
+     - +0.21
+   * - clock tree, ungated part
+     - 4.74 (429 cells)
+     - 5.78
+     - 5.41 (228 cells)
+     - -0.37
+   * - clock gates
+     - 1.06
+     - 1.29
+     - 1.30
+     - +0.01
+   * - SRAMs, Liberty power
+     - 5.31
+     - 6.48
+     - 6.43
+     - -0.05
+   * - total
+     - 53.69
+     - 65.47
+     - 66.06
+     - +0.59
+
+Synthesis for 10.0 ns adds 3,208 combinational cells, and they take the
+largest share. The flip-flops and the gated subtrees grow a little more than
+the rate, and the part of the tree above the gates less, since the tree was
+built again with 228 cells there against 429. No pipeline register was added (run record "Release
+3.0: 100 MHz speed grade"). Idle power is mostly the free-running part of the
+tree and the ungated registers, and grows from 7.60 to 8.83 mW, close to the
+rate.
+
+.. include:: power/cfpd_hs_sustained.rst
+
+The idle tables are in ``runs/power/cfpd_hs_idle.rst``, and the revision's in
+``runs/power/cfpd_eco_hs_sustained.rst`` and
+``runs/power/cfpd_eco_hs_idle.rst``. The revision's 48 added cells draw
+0.01 mW.
+
+Release 2.0: power recovery
+---------------------------
+
 Release 2.0 gates the SRAM clocks and the datapath registers and rebuilds both
 revisions (specification, section "Clock gating and power"). Every figure below
 is at tt, 1.80 V and 25 C, from sign-off's power check on the routed netlist

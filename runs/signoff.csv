@@ -36,6 +36,30 @@ cfpd_eco,setup_slack_ns,0.999938
 cfpd_eco,synth_cells,42977
 cfpd_eco,timed_endpoints,56779
 cfpd_eco,wire_length_um,3.12553e+06
+cfpd_eco_hs,bench_cycles_per_pixel,811.9
+cfpd_eco_hs,bench_cycles_per_pixel_k1,811.6
+cfpd_eco_hs,bench_cycles_per_pixel_k3,1050.3
+cfpd_eco_hs,bench_idle_from_ns,878
+cfpd_eco_hs,bench_idle_to_ns,407623
+cfpd_eco_hs,bench_sustained_from_ns,442605
+cfpd_eco_hs,bench_sustained_to_ns,629335
+cfpd_eco_hs,cell_area_um2,670477
+cfpd_eco_hs,core_area_um2,7.30892e+06
+cfpd_eco_hs,core_aspect,1.49832
+cfpd_eco_hs,die_area_um2,7.42607e+06
+cfpd_eco_hs,die_aspect,1.49277
+cfpd_eco_hs,eco_changed_cells,48
+cfpd_eco_hs,excepted_endpoints,5172
+cfpd_eco_hs,exceptions,20
+cfpd_eco_hs,hold_slack_ns,0.108825
+cfpd_eco_hs,max_delays_ns,129.8
+cfpd_eco_hs,period_ns,10
+cfpd_eco_hs,power_mw,116.065
+cfpd_eco_hs,setup_slack_ns,0.243125
+cfpd_eco_hs,synth_cells,46853
+cfpd_eco_hs,timed_endpoints,56893
+cfpd_eco_hs,wire_length_um,3.19702e+06
+cfpd_eco_hs_idle,power_mw,58.8348
 cfpd_eco_lags,bench_cycles_per_pixel,811.9
 cfpd_eco_lags,bench_cycles_per_pixel_k1,811.6
 cfpd_eco_lags,bench_cycles_per_pixel_k3,1050.3
@@ -84,6 +108,50 @@ cfpd_eco_lp,synth_cells,42703
 cfpd_eco_lp,timed_endpoints,56895
 cfpd_eco_lp,wire_length_um,3.10605e+06
 cfpd_eco_lp_idle,power_mw,57.5972
+cfpd_hs,bench_cycles_per_pixel,811.9
+cfpd_hs,bench_cycles_per_pixel_k1,811.6
+cfpd_hs,bench_cycles_per_pixel_k3,1050.3
+cfpd_hs,bench_idle_from_ns,878
+cfpd_hs,bench_idle_to_ns,407623
+cfpd_hs,bench_sustained_from_ns,442605
+cfpd_hs,bench_sustained_to_ns,629335
+cfpd_hs,cell_area_um2,670237
+cfpd_hs,core_area_um2,7.30892e+06
+cfpd_hs,core_aspect,1.49832
+cfpd_hs,die_area_um2,7.42607e+06
+cfpd_hs,die_aspect,1.49277
+cfpd_hs,excepted_endpoints,5172
+cfpd_hs,exceptions,20
+cfpd_hs,hold_slack_ns,0.108825
+cfpd_hs,max_delays_ns,129.8
+cfpd_hs,period_ns,10
+cfpd_hs,power_mw,116.065
+cfpd_hs,setup_slack_ns,0.243125
+cfpd_hs,synth_cells,46853
+cfpd_hs,timed_endpoints,56893
+cfpd_hs,wire_length_um,3.18667e+06
+cfpd_hs_idle,bench_cycles_per_pixel,811.9
+cfpd_hs_idle,bench_cycles_per_pixel_k1,811.6
+cfpd_hs_idle,bench_cycles_per_pixel_k3,1050.3
+cfpd_hs_idle,bench_idle_from_ns,878
+cfpd_hs_idle,bench_idle_to_ns,407623
+cfpd_hs_idle,bench_sustained_from_ns,442605
+cfpd_hs_idle,bench_sustained_to_ns,629335
+cfpd_hs_idle,cell_area_um2,670237
+cfpd_hs_idle,core_area_um2,7.30892e+06
+cfpd_hs_idle,core_aspect,1.49832
+cfpd_hs_idle,die_area_um2,7.42607e+06
+cfpd_hs_idle,die_aspect,1.49277
+cfpd_hs_idle,excepted_endpoints,5172
+cfpd_hs_idle,exceptions,20
+cfpd_hs_idle,hold_slack_ns,0.108825
+cfpd_hs_idle,max_delays_ns,129.8
+cfpd_hs_idle,period_ns,10
+cfpd_hs_idle,power_mw,58.8344
+cfpd_hs_idle,setup_slack_ns,0.243125
+cfpd_hs_idle,synth_cells,46853
+cfpd_hs_idle,timed_endpoints,56893
+cfpd_hs_idle,wire_length_um,3.18667e+06
 cfpd_lags,bench_cycles_per_pixel,811.9
 cfpd_lags,bench_cycles_per_pixel_k1,811.6
 cfpd_lags,bench_cycles_per_pixel_k3,1050.3

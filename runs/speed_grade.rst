@@ -25,7 +25,7 @@ registers.
    :header-rows: 1
 
    * - netlist
-     - cells
+     - cells with the ten SRAMs
      - global placement
      - after placement repair
    * - synthesized for 12.195 ns (release 2.0)
@@ -40,7 +40,8 @@ registers.
 
 Both netlists meet the bar of -0.5 ns before the tree, and the one
 synthesized for the period meets it without the placement repair. Synthesis
-at 10.0 ns spends 4,150 cells and 3.5% of standard-cell area (522,174 against
+at 10.0 ns spends 4,150 cells (46,853 standard cells by sign-off's count,
+against 42,703 in release 2.0, at LANES 4) and 3.5% of standard-cell area (522,174 against
 504,714 um2) on faster adders and stronger cells. The worst enable of a clock
 gate has +2.263 ns at placement and +1.511 ns after the tree, so no enable
 comes near the +0.9 ns bar.
@@ -235,3 +236,61 @@ beside long nets. In release 2.0 two of them sat on clock nets. A query of the
 final ``cfpd_hs`` finds 34, every one on a signal net driven by a repair buffer
 or a logic cell, and none on a net of either clock tree. None needs replacing,
 and the revision adds none.
+
+Recording run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``5e8b768``, with an empty build folder, took 122 minutes at eight threads. It
+rebuilt both layouts equal to the digests recorded from the layouts above, and
+ended ``make signoff: both release 3.0 layouts and every own check passed``.
+The verdicts read (excerpts in ``runs/signoff_cfpd_hs.txt`` and beside it)::
+
+    SIGNOFF PASS cfpd_hs: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cfpd_hs_idle: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS cfpd_eco_hs: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PARTIAL cfpd_eco_hs_idle (not signed off): 2 passed; not applicable: record; not run: ...
+
+The last is the revision's idle run, which runs the power and IR checks alone
+by design. The figures that it wrote to ``runs/signoff.csv`` are the reference
+of the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``cfpd_hs``
+     - ``cfpd_eco_hs``
+   * - setup and hold, worst of both modes and corners
+     - +0.243 ns, +0.109 ns at ff
+     - the same
+   * - sustained and idle power
+     - 116.06 mW, 58.83 mW (``cfpd_hs_idle``)
+     - 116.07 mW, 58.84 mW (power and IR alone)
+   * - IR drop at sustained power
+     - 0.409% (7.36 mV)
+     - 0.409%
+   * - cycles a pixel (k1, workload, k3)
+     - 811.6, 811.9, 1,050.3
+     - the same
+   * - coverage, mutants
+     - 99.6% lines, 99.3% branches; 27 of 30, 19 of 20
+     - the same
+   * - clock-pin slew at tt, port-register skew at ss
+     - 122.2 ps, 0.112 ns
+     - the same tree
+   * - change count of the edit, frozen check
+     - not applicable
+     - 48 cells added, nothing else changed; frozen passed
+   * - flow's timer against sign-off, 20 worst endpoints
+     - within 1 ps
+     - within 1 ps
+   * - SRAM margins, sensitive nets, scan, four-state reset, proofs
+     - every own check passed
+     - every own check passed
+
+The surviving mutants are those of release 2.0 (7, 23, 24 and 108), each with
+its proof case, and the proofs ended equivalent (``ring_answer_seen`` in
+383 s of its 1,200 s). Mutant 108, ``|stage_valid[1:0]`` of a projector
+unit's pipeline-gate enable stuck at 1, is still left undecided by the
+command's own proof, as in release 2.0.
