@@ -295,13 +295,14 @@ assumes those feed points, and adds 5 mW for each SRAM to its own power.
 Power
 -----
 
-The figures below are those of the release 2.0 layouts at tt, 1.80 V and 25 C,
+The figures below are those of the release 3.0 layouts at tt, 1.80 V and 25 C,
 from the sign-off command's power check on the routed netlist with extracted
 parasitics and the activity of the bench's workload (K = 2, ``coh_ready``
-high). Sustained power is taken from the first to the last coherence output,
-while the engine turns out one pixel every 812 cycles. Idle power is taken
-while both clocks run with ``enable`` clear and the configuration is written
-through the ring. Both layouts give the same figures within 0.01 mW.
+high) at 10.0 ns. Sustained power is taken from the first to the last
+coherence output, while the engine turns out one pixel every 812 cycles. Idle
+power is taken while both clocks run with ``enable`` clear and the
+configuration is written through the ring. Both layouts give the same figures
+within 0.01 mW.
 
 .. list-table::
    :header-rows: 1
@@ -314,29 +315,29 @@ through the ring. Both layouts give the same figures within 0.01 mW.
      - goal
      - IR drop, worst rail
    * - sustained imaging
-     - 5.31 mW
-     - 48.23 mW
-     - 53.68 mW
-     - 103.68 mW
-     - at most 105 mW
-     - 0.363% (6.5 mV)
+     - 6.43 mW
+     - 59.63 mW
+     - 66.06 mW
+     - 116.06 mW
+     - at most 120 mW
+     - 0.409% (7.4 mV)
    * - idle, clocks running
      - 0.18 mW
-     - 7.42 mW
-     - 7.60 mW
-     - 57.60 mW
+     - 8.65 mW
+     - 8.83 mW
+     - 58.83 mW
      - at most 70 mW
-     - 0.219% (3.9 mV)
+     - 0.220% (4.0 mV)
 
 The SRAM Liberty is typical only, and charges a cycle's clock energy on every
 ``clk0`` edge. Since release 2.0 passes ``clk0`` only on access cycles, the
 SRAMs' own power follows their accesses: the two filtered SRAMs, accessed on
-60 to 63% of the cycles while imaging, take 2.82 mW, and the eight ensemble
-SRAMs 2.49 mW. Idle, the SRAMs draw only leakage. Release 1.2 measured 22.8 mW
+60 to 63% of the cycles while imaging, take 3.42 mW, and the eight ensemble
+SRAMs 3.02 mW. Idle, the SRAMs draw only leakage. Release 1.2 measured 22.8 mW
 in the SRAMs in both states. The chip plan's 5 mW for each SRAM is an
 allowance for the supply grid, not a measured figure, so the IR-drop column
 includes it. The IR limit is 3% per rail. Idle, most of what remains is the
-clock tree above the clock gates (4.74 mW). The breakdown by unit and kind,
+clock tree above the clock gates (5.41 mW). The breakdown by unit and kind,
 and what each step of the recovery saved, are in the run record "Power".
 
 Clocks, resets and test
