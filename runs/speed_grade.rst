@@ -192,6 +192,17 @@ skew of 0.074 ns at the port registers (``runs/clock_cfpd_hs.txt``). The
 revision's edit added 34 port buffers and 14 slew buffers, 48 cells, with no
 diode, and moved or resized nothing.
 
+Reset recovery
+--------------
+
+The main reset leaves its synchronizer as one register and reaches every
+reset pin of the ``clk`` domain through the protected reset tree. At 10.0 ns
+the worst recovery check has +2.452 ns at ss (``u_registers`` coefficient
+words) and the worst removal check +0.697 ns at ff, in the flow's final
+timing of both revisions, against +5.7 ns of recovery at 82 MHz. The
+sensitive-net check of the recording run found every reset net protected on
+both layouts.
+
 Port reading of the layout steps
 --------------------------------
 
