@@ -453,7 +453,9 @@ layouts are in the run record "Release 3.0: 100 MHz speed grade".
      - the k1, workload and k3 bench runs at 10.0 ns against 811.6, 811.9 and
        1,050.3 cycles a pixel; the overflow assertion in the project's bench
        runs with assertions (``make check-sram-clock``)
-     - see the recording run in the run record
+     - 811.6, 811.9 and 1,050.3 cycles a pixel at 10.0 ns in the recording
+       and release runs, the same as release 2.0; the assertion held in all
+       twelve bench runs of ``make check-sram-clock``
    * - S4
      - Placement times ideal clocks, so the -0.5 ns bar cannot see clock-gate
        enables, which lose up to 1.34 ns once the tree reaches a gate before

@@ -418,3 +418,13 @@ use ideal clocks.
      - not run
      - 5,174 cycles from a tile's first beat to its first output (sustained)
      - latency.rst
+   * - release run 3.0
+     - ``435dd27``
+     - make signoff with release bars, PASS for cfpd_hs, cfpd_hs_idle and cfpd_eco_hs; every own check passes, both layouts match their digests
+     - +0.243
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0
+     - 49%; 116.06 mW sustained, 58.83 mW idle
+     - release.rst

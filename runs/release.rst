@@ -6,6 +6,64 @@ with an empty build folder. The sign-off command then runs under the release
 bars, which compare the figures with ``runs/signoff.csv`` and allow no open
 item, and every own check runs on each final layout.
 
+Release 3.0
+-----------
+
+The release run of release 3.0 started from a clean checkout of commit
+``435dd27`` beside the main one, with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8``. It synthesized the release 2.0 RTL for
+10.0 ns, laid out ``cfpd_hs``, made ``cfpd_eco_hs`` from it by the north-pin
+edit, ran the sign-off command on ``cfpd_hs``, ``cfpd_hs_idle`` and
+``cfpd_eco_hs`` under the release bars and the revision's idle power run,
+then every own check, and held both layouts to ``runs/layout_digests.txt``.
+The commits after the recording run's ``5e8b768`` changed the records, the
+documents, the tools' notes and the equivalence check's planted cases, and no
+input of a layout. The run took 123 minutes and ended ``make signoff: both
+release 3.0 layouts and every own check passed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``cfpd_hs`` (and ``cfpd_hs_idle``)
+     - ``cfpd_eco_hs``
+   * - sign-off under the release bars
+     - SIGNOFF PASS, 30 checks each
+     - SIGNOFF PASS, 31 checks
+   * - record check against ``runs/signoff.csv``
+     - 24 of 24 within 2%, each
+     - 25 of 25 within 2%
+   * - power while imaging, idle
+     - 116.06 mW, 58.83 mW
+     - 116.07 mW, 58.84 mW (power and IR alone)
+   * - setup, hold
+     - +0.243 ns, +0.109 ns
+     - the same
+   * - change count, frozen tree
+     - not applicable
+     - 48 cells, frozen passed
+   * - layouts against their digests
+     - GDS and DEF equal
+     - GDS and DEF equal
+   * - proofs: final netlist against the RTL, planted ring and datapath gates
+     - equivalent; both planted gates found
+     - equivalent, and equal to the base's netlist
+   * - mutant proof cases
+     - all equivalent, planted ones refused; ``ring_answer_seen`` 904 s of
+       its 1,200 s
+     - the same RTL
+
+The sign-off runs read::
+
+    SIGNOFF PASS cfpd_hs: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfpd_hs_idle: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cfpd_eco_hs: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PARTIAL cfpd_eco_hs_idle (not signed off): 2 passed; not run: ...
+
+The idle run of the revision runs power and IR alone and so ends PARTIAL by
+design. The power tables and pictures that the run wrote are equal to the
+committed ones.
+
 Release 2.0
 -----------
 
