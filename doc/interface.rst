@@ -156,10 +156,11 @@ main domain in reset, while no ensemble half is free for a new tile, and while
 the middle of a tile, the tile is still taken whole.
 
 ``smp_ready`` comes from a flip-flop and cannot see the beat that may be taken
-in the same cycle, so it is cautious. It falls for one cycle when the next beat
-could complete the tile and the other half is full. Inside a tile with
-``enable`` clear it is high every other cycle, because any beat might end the
-tile. A clean stream with both halves free is taken at one beat a cycle.
+in the same cycle, so it is cautious. While the next beat would complete the
+tile and the other half is full, it is high only every other cycle, because
+that beat leaves no half free. Inside a tile with ``enable`` clear it is high
+every other cycle, because any beat might end the tile. A clean stream is taken
+at one beat a cycle up to the end of each tile.
 
 Coherence output
 ----------------
@@ -191,10 +192,11 @@ significant bit first, one bit for each rising edge of ``ring_clk``.
      - start (1), code (2), data (32, the register for a read, 0 for a write)
 
 The response's start bit comes at most 8 ``ring_clk`` edges after the edge
-that took the last request bit (5 is typical). The master may send its next
-start bit from the edge after the last response bit, and not before, since
-``ring_in`` is not sampled in that interval. A response never comes without a
-request.
+that took the last request bit (5 is typical). ``ring_in`` is not sampled
+while a request is answered: it is sampled again from the first ``ring_clk``
+edge after the one that launched the last response bit, and the master's next
+start bit may come from that edge on, and not before. A response never comes
+without a request.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +268,8 @@ or read-only address, are refused in the same way. Only bits 2:0 of a LAGS
 write are looked at, so 0x0000000B sets M to 3. A read of an unmapped address
 answers code 1 with data 0 and sets no flag. A write to STATUS is always taken
 (code 0), and its bit 0 is ignored. Writing 1 to bit 1 or bit 2 of STATUS
-clears that flag. Writes to CONTROL are always taken.
+clears that flag. Writes to CONTROL are always taken. STATUS follows the engine
+within two ``clk`` cycles.
 
 After reset K is 1, M is 6 and every coefficient is 0, so an engine that is
 enabled without configuration passes its samples through the projector
@@ -285,7 +288,8 @@ Resets
 ------
 
 The two resets are independent. Either may be asserted at any time, and each
-must be held for its minimum length with both clocks running.
+must be held for its minimum length with both clocks running. ``ring_clk`` may
+stop at any time outside a reset.
 
 .. list-table::
    :header-rows: 1
@@ -309,15 +313,21 @@ must be held for its minimum length with both clocks running.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer on ``clk``, so ``smp_ready`` is low at the first three ``clk``
-edges after the release and can rise after that. ``ring_rst_n`` must be released on a rising edge of
-``ring_clk`` within the ring port budget. A request frame whose start bit comes
-on the first ``ring_clk`` edge after the release is taken whole.
+edges after the release and can rise after that. The ring side sees the
+release through two stages on ``ring_clk``: a request whose last bit is taken
+up to the second ``ring_clk`` edge after ``rst_n`` rises may still be answered
+with code 2, and is then dropped.
+
+``ring_rst_n`` must be released on a rising edge of ``ring_clk`` within the
+ring port budget. A request frame whose start bit comes on the first
+``ring_clk`` edge after the release is taken whole.
 
 A reset of one domain never tears a register write in the other. A request
 that the main domain had already seen before ``ring_rst_n`` reached it is
 executed whole, and one that it had not seen is dropped. The master must send
-again any request whose response it did not receive. A write is never executed
-twice, and a read never completes with stale data.
+again any request whose response it did not receive. A request is never
+executed twice, and a read never completes with stale data. A re-sent write
+acts again, so a master reads STATUS before it re-sends a clear.
 
 In scan mode (``scan_mode`` high) both resets reach their flip-flops straight
 from the pins.
