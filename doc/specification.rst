@@ -365,11 +365,13 @@ Throughput
 
 The sustained workload runs K = 2 with ``coh_ready`` high and prints
 ``FIGURE cycles_per_pixel N``, measured between the first and last coherence
-outputs. The limit is 820 cycles, which is 122,000 pixels a second at 100 MHz
-(100,000 at the 82 MHz of releases 1.0 to 2.0).
-The testbench fails a run above 820 cycles at K = 1 or 2, and above 1,100 at
-K = 3.
-A single lost round a pixel gives 828 and fails it. A tile takes 1,024 beats at
+outputs. At four lanes the limit is 820 cycles at K = 1 and 2, which is
+122,000 pixels a second at 100 MHz (100,000 at the 82 MHz of releases 1.0 to
+2.0), and 1,100 at K = 3. At five and six lanes the limits at K = 1 and 2 are
+658 and 549 cycles, and 1,100 at K = 3. Each limit at K = 1 and 2 is 8 cycles
+above the lanes' rate, so a single lost round a pixel (16 cycles, 828 at four
+lanes) fails it. The testbench holds the block as built, at four lanes, and
+does not hold the five- and six-lane limits. A tile takes 1,024 beats at
 ingest against 3,248 cycles in the lanes, so samples are held off most of the
 time.
 
