@@ -41,7 +41,7 @@ builds first). Both folders hold the same files.
        purposes
    * - abstract
      - ``cfpd.lef``
-     - outline, pins and obstructions on met1 to met5
+     - outline, pins and obstructions on met1 to met5 over the whole block
    * - timing
      - ``cfpd_slow.lib``, ``cfpd_typical.lib``, ``cfpd_fast.lib``
      - one corner each (ss 100 C 1.60 V, tt 25 C 1.80 V, ff -40 C 1.95 V),
@@ -66,6 +66,13 @@ builds first). Both folders hold the same files.
      - the worst paths, the limit checks and the slack at every endpoint in
        both modes at ss and ff, each corner timed alone on the parasitics
        above
+
+The block carries no metal fill, since its final stage places standard-cell
+fillers only, and its density was not checked. The fill over the block is made
+at chip level in the chip's GDS, around the block's own shapes of ``cfpd.gds``,
+and the chip's density check covers it there: the abstract blocks met1 to met5
+over the whole block, so a fill step that reads only the abstract leaves the
+block empty.
 
 The Liberty views carry no driving cells and no derates, so the chip level
 applies its own drive and on-chip variation. The SRAM timing inside them rests
