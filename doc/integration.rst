@@ -371,8 +371,15 @@ for cell.
 The earliest ``clk`` sinks are the 360 clock gates, reached 1.947 to 2.731 ns
 after the port at ss. With the 5% derates the ``clk`` latency spans 2.256 to
 3.339 ns at ss. The 87 ``clk`` port registers arrive at 2.974 ns on average at
-ss with 0.074 ns of skew (``runs/clock_cfpd_hs.txt``). The
-port budgets count from the mean arrival at the port registers:
+ss and 1.129 ns at ff, with 0.074 and 0.046 ns of skew
+(``runs/clock_cfpd_hs.txt``).
+
+The port budgets count from the mean clock arrival over every register of the
+clock, with the SRAMs and clock gates left out, as sign-off measures it:
+3.05 ns at ss and 1.15 ns at ff for ``clk``, 1.70 and 0.62 ns for
+``ring_clk`` (the table's ``clk`` means also hold the ten SRAM clock pins,
+which move them by less than 1 ps). The port registers are clocked about
+0.08 ns before that reference at ss and 0.02 ns at ff.
 
 .. list-table::
    :header-rows: 1
@@ -396,17 +403,16 @@ port budgets count from the mean arrival at the port registers:
      - 20 ns
      - 20 ns
 
-Each delay counts from the mean clock arrival at the registers, taken as a
-number at each corner. The resolved constraints in the hand-off state it at
-ss, and sign-off and the final timing reports read it at every corner. The
-layout steps, which hold both corners in one session, count from the register
-clock pin nearest the mean. The layout tool times that pin's path with the
-clock derates, and so read the port paths up to 0.27 ns below sign-off, on
-the safe side; at 10.0 ns no port path comes near the repair's margin in
-those steps, so the reading adds no cell (run record "Release 3.0: 100 MHz
-speed grade"). In the revision at ss the coherence outputs keep +1.208 ns of
-setup slack at 5.5 ns, the sample inputs +0.957 ns at 6.1 ns and
-``coh_ready`` +0.652 ns, by the flow's final timing.
+Each delay carries that mean as a number at each corner. The resolved
+constraints in the hand-off state it at ss, and sign-off and the final timing
+reports read it at every corner. The layout steps, which hold both corners in
+one session, count from the register clock pin nearest the mean. The layout
+tool times that pin's path with the clock derates, and so read the port paths
+up to 0.27 ns below sign-off, on the safe side; at 10.0 ns no port path comes
+near the repair's margin in those steps, so the reading adds no cell (run
+record "Release 3.0: 100 MHz speed grade"). In the revision at ss the
+coherence outputs keep +1.208 ns of setup slack at 5.5 ns, the sample inputs
++0.957 ns at 6.1 ns and ``coh_ready`` +0.652 ns, by the flow's final timing.
 
 Both resets need four ``ring_clk`` cycles low with both clocks running.
 

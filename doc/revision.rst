@@ -53,8 +53,10 @@ buffers, 48 cells, and no diode.
 Budgets
 -------
 
-The revision counts its budgets as the base does, from the mean clock arrival
-at the port registers, in both modes. ``smp_*`` inputs get 6.1 ns where the
+The revision counts its budgets as the base does, in both modes, from the
+mean clock arrival over every register of the clock, SRAMs and clock gates
+left out: 3.05 ns at ss and 1.15 ns at ff for ``clk`` (integration notes,
+section "Clocks, resets and test"). ``smp_*`` inputs get 6.1 ns where the
 base has 4.9 ns, and the coherence outputs 5.5 ns where the base has 4.3 ns.
 ``coh_ready`` keeps 4.9 ns, because the top gives it no new figure, and every
 other port, the uncertainty, the derates and the corners stay as in the base.
@@ -67,8 +69,8 @@ release 1.0 revision in ``runs/eco.rst``. In release 2.0 the coherence outputs
 keep 2.815 ns at ss against a reference register (sign-off 15), and
 2.652 ns against the mean arrival as a number, as the constraints state it
 since commit ``d823b0c``. At 10.0 ns the same budgets leave less: the flow's
-final timing of the release 3.0 revision reads +1.168 ns on the coherence
-outputs, +0.777 ns on the sample inputs and +0.471 ns on ``coh_ready`` at ss,
+final timing of the release 3.0 revision reads +1.208 ns on the coherence
+outputs, +0.957 ns on the sample inputs and +0.652 ns on ``coh_ready`` at ss,
 where a 10.0 ns reading of the release 2.0 revision, with its port registers
 1 mm away, gave -0.24 ns on ``coh_ready``.
 
