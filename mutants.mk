@@ -5,7 +5,8 @@ MUTANT_BUILD ?= build/mutants
 MUTANT_CASES = tests/cases/mutants
 MUTANT_TIMEOUT_S ?= 1200
 MUTANT_PROOFS = ingest_tile_gate normalizer_exponent ring_answer_seen projector_pipeline_gate projector_stage_component
-MUTANT_PLANTED = ingest_tile_store normalizer_exponent_bit3 ring_answer_code projector_pipeline_issue projector_stage_valid
+MUTANT_PLANTED = ingest_tile_store normalizer_exponent_bit3 ring_answer_code ring_answer_code_lemma ring_answer_seen_false_lemma \
+	projector_pipeline_issue projector_stage_valid
 
 .PHONY: prove-mutants prove-mutants-bad
 

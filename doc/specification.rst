@@ -1053,14 +1053,17 @@ each of them refusing a planted change that a port can see.
    * - ring: ``state == WAIT`` also true in the send state when an answer
        toggles
      - equivalent under the reset rules of the interface, proof
-       ``ring_answer_seen`` (abc pdr, 8 to 12 minutes)
+       ``ring_answer_seen`` (abc pdr, a lemma proved on the RTL and then
+       assumed, about one minute)
      - The answer toggle moves in the send state only after a main reset,
        whose synchronous clear reaches the seen flag one ``ring_clk`` edge
        first. The proof compares ``cfpd_ring`` with the main side of the
        handshake (``reset_sync``, ``cfpd_registers``) around it, each reset
        low for four ``ring_clk`` edges and two ``clk`` edges to each
        ``ring_clk`` edge. A main reset too short for the ring to see would let
-       the toggle move unseen.
+       the toggle move unseen. The lemma, that in the send state with the main
+       domain running no answer is pending, is proved first on the RTL alone
+       in the same surroundings; the comparison then assumes it.
 
 Every proof starts both copies from all zeros and then takes any inputs, so
 resets may come at any time, within the rules above for the ring. The units that a proof cuts out give both copies
