@@ -41,7 +41,8 @@ IDLE_FLAGS = $(filter --record,$(SIGNOFF_FLAGS))
 BASE_CHECKS = $(B)/checks
 BASE_NETLIST = $(B)/netlist/final.v
 ECO_CHECKS = $(ECO)/checks
-own_check = { $(MAKE) --no-print-directory $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
+# Each group runs every one of its checks, even after one of them failed
+own_check = { $(MAKE) --no-print-directory --keep-going $(1) || { echo "FAILED: make $(1)"; failed=1; }; }
 signoff: views picture eco-views eco-picture
 	@failed=0; \
 	for name in cfpd_hs cfpd_hs_idle cfpd_eco_hs; do \
