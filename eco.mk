@@ -120,14 +120,16 @@ eco-check: $(ECO)/$(ECO_CHECK_STAGE).odb $(ECO)/reports/base.pins.tsv eco/check_
 	@mkdir -p $(ECO)/logs
 	@$(call eco_pin_check,$(ECO)/logs/check_pins.log,)
 
-# The check must find each fault that the case plants
+# The check must find each fault that the case plants. Its findings go to a file of their own, not to the output,
+# where they would read as faults of the revision.
+ECO_BAD_FINDINGS = $(ECO)/logs/check_pins_bad.findings
 eco-check-bad: $(ECO)/$(ECO_CHECK_STAGE).odb $(ECO)/reports/base.pins.tsv eco/check_pins.tcl tests/cases/eco_pin_faults.tcl
 	@mkdir -p $(ECO)/logs
-	@if $(call eco_pin_check,$(ECO)/logs/check_pins_bad.log,tests/cases/eco_pin_faults.tcl); then \
-		echo "eco-check-bad: the faulty pins passed"; exit 1; fi
+	@if $(call eco_pin_check,$(ECO)/logs/check_pins_bad.log,tests/cases/eco_pin_faults.tcl) > $(ECO_BAD_FINDINGS); then \
+		cat $(ECO_BAD_FINDINGS); echo "eco-check-bad: the faulty pins passed"; exit 1; fi
 	@for fault in "north FAILED: coh_value[3]" "north FAILED: coh_value[4]" "order FAILED: coh_value[4]" "kept FAILED: smp_valid"; do \
-		grep -qF "$$fault" $(ECO)/logs/check_pins_bad.log || { echo "eco-check-bad: missed '$$fault'"; exit 1; }; done
-	@echo "eco-check-bad: the check found every planted fault"
+		grep -qF "$$fault" $(ECO_BAD_FINDINGS) || { cat $(ECO_BAD_FINDINGS); echo "eco-check-bad: missed '$$fault'"; exit 1; }; done
+	@echo "eco-check-bad: as planted, the check found every fault of the case (findings in $(ECO_BAD_FINDINGS))"
 
 # Cells added, moved, resized and removed against the base
 $(ECO)/reports/count.txt: $(ECO)/final.odb $(ECO)/reports/base.cells.tsv eco/count.tcl

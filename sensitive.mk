@@ -31,12 +31,14 @@ sensitive-nets:
 	exit $$failed
 
 # Under limits of 0.05 the check must fail, and name the least disturbed reset net above that limit, which passes
-# under the normal limits.
+# under the normal limits. The findings of this planted case go to a file of their own, not to the output, where they
+# would read as faults of the layout.
 sensitive-nets-bad:
-	@if $(call sensitive_check,bad,$(B),$(SDC_FUNC),$(SDC_SHIFT),0.05,0.05); then \
-		echo "sensitive-nets-bad: the check passed under a limit of 0.05"; exit 1; fi
+	@if $(call sensitive_check,bad,$(B),$(SDC_FUNC),$(SDC_SHIFT),0.05,0.05) > $(SENSITIVE_BUILD)/bad.findings; then \
+		cat $(SENSITIVE_BUILD)/bad.findings; echo "sensitive-nets-bad: the check passed under a limit of 0.05"; exit 1; fi
 	@net=$$(awk -F'\t' '$$2 == "async" && $$24 > 0.05 { net = $$1 } END { print net }' $(SENSITIVE_BUILD)/bad.tsv); \
 	test -n "$$net" || { echo "sensitive-nets-bad: no reset net above 0.05 in $(SENSITIVE_BUILD)/bad.tsv"; exit 1; }; \
 	grep -qF "check: limit FAILED: $$net " $(SENSITIVE_BUILD)/bad.log || { \
 		echo "sensitive-nets-bad: $$net was not reported over the limit"; exit 1; }; \
-	echo "sensitive-nets-bad: the check failed on $$net under a limit of 0.05"
+	echo "sensitive-nets-bad: as planted, the check failed under a limit of 0.05, on $$(grep -c '^check: limit FAILED' \
+		$(SENSITIVE_BUILD)/bad.findings) nets, $$net among them (findings in $(SENSITIVE_BUILD)/bad.findings)"
