@@ -428,3 +428,13 @@ use ideal clocks.
      - 0
      - 49%; 116.06 mW sustained, 58.83 mW idle
      - release.rst
+   * - whole sign-off at ``c334307``
+     - ``c334307``
+     - make signoff without release bars, PASS for cfpd_hs, cfpd_hs_idle and cfpd_eco_hs, both layouts match their digests; FAIL on the ring mutant proof's time-out (changed steps passed on its build afterwards)
+     - +0.243
+     - 0
+     - +0.109
+     - 6 tracks at global route
+     - 0
+     - 49%; the same layouts as release 3.0
+     - release.rst

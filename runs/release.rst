@@ -64,6 +64,65 @@ The idle run of the revision runs power and IR alone and so ends PARTIAL by
 design. The power tables and pictures that the run wrote are equal to the
 committed ones.
 
+Whole sign-off at c334307
+-------------------------
+
+A whole ``make signoff`` without flags started at 20:48 from a clean checkout
+of commit ``c334307`` beside the main one, with an empty build folder, an
+empty ``HOME`` and ``THREADS`` at its default of 8. The commits after
+``435dd27`` had changed only documents. It ended at 00:43, after 235 minutes,
+with ``make signoff: FAILED``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - sign-off of ``cfpd_hs``, ``cfpd_hs_idle``, ``cfpd_eco_hs``
+     - SIGNOFF PASS, 30, 30 and 31 checks; ``record`` 24, 24 and 25 of theirs
+       within 2%; drc took 3,219, 3,561 and 3,056 s (the whole runs 54 to 60
+       minutes each)
+   * - the revision's idle power run
+     - power and ir passed (PARTIAL by design)
+   * - layouts against their digests, power tables, pictures
+     - all four files equal; tables and pictures equal to the committed ones
+   * - mutant proofs
+     - FAILED: ``ring_answer_seen`` undecided at its 1,200 s time-out (abc pdr
+       in its frame 371); ``ingest_tile_gate`` and ``normalizer_exponent``
+       equivalent before it. Make stopped the group there, so
+       ``projector_pipeline_gate``, ``projector_stage_component`` and the five
+       planted cases did not run
+   * - every other own check
+     - passed, each planted case found
+
+The output also held the findings of two planted-fault runs as ``check: ...
+FAILED`` lines: ``sensitive-nets-bad`` (221 nets over its planted limit of
+0.05, among them ``net24``, ``net225``, ``net1213`` and ``net1217``) and
+``eco-check-bad`` (``coh_value[3]`` and ``coh_value[4]`` swapped, ``smp_valid``
+moved), each followed by its target's line that the planted faults were
+found. They were not faults of the layouts; those runs now write their
+findings to a file beside their log.
+
+The ring proof then changed: its lemma, that in the send state with the main
+domain running no answer is pending, is proved on the RTL alone and then
+assumed in the comparison (``tests/cases/mutants/README.rst``). Each group of
+own checks now runs all of its targets after a failure. On the same build
+folder, with the commit that made those changes, ``make --keep-going
+THREADS=4 prove-mutants prove-mutants-bad sensitive-nets-bad eco-check-bad``
+ended with exit 0::
+
+    ring_answer_seen: equivalent (rtl/cfpd_ring.sv; cfpd_ring; abc pdr, lemma assumed; lemma ring_lemma proved by abc pdr in 43 s; 61 s), expected equivalent
+    projector_pipeline_gate: equivalent (...; smtbmc z3, depth 10; 279 s), expected equivalent
+    projector_stage_component: equivalent (...; smtbmc z3, depth 10; 147 s), expected equivalent
+    ring_answer_code: different (rtl/cfpd_ring.sv; cfpd_ring; abc pdr; 43 s), expected different
+    ring_answer_code_lemma: different (...; lemma ring_lemma proved by abc pdr in 62 s; 120 s), expected different
+    ring_answer_seen_false_lemma: lemma refuted (...; lemma ring_lemma_false refuted by abc pdr in 30 s; 30 s), expected lemma refuted
+    sensitive-nets-bad: as planted, the check failed under a limit of 0.05, on 221 nets, net6454 among them (findings in build/sensitive_nets/bad.findings)
+    eco-check-bad: as planted, the check found every fault of the case (findings in build/eco_hs/logs/check_pins_bad.findings)
+
+and every other mutant case ended as expected. The whole ``make signoff`` was
+not run again after these changes.
+
 Release 2.0
 -----------
 
