@@ -120,8 +120,14 @@ ended with exit 0::
     sensitive-nets-bad: as planted, the check failed under a limit of 0.05, on 221 nets, net6454 among them (findings in build/sensitive_nets/bad.findings)
     eco-check-bad: as planted, the check found every fault of the case (findings in build/eco_hs/logs/check_pins_bad.findings)
 
-and every other mutant case ended as expected. The whole ``make signoff`` was
-not run again after these changes.
+and every other mutant case ended as expected. Then, at commit ``93b87a8``
+and on the same build folder, every group of own checks that ``make signoff``
+runs after its sign-off runs ran in its order, each as ``make --keep-going
+THREADS=8`` with the group's targets, from a shell loop that was not
+committed. Every group passed, with every planted case found, in 41
+minutes; the output held no ``check: ... FAILED`` line, and the power tables
+were equal to the committed ones. The whole ``make signoff``, with its
+sign-off runs, was not run again after these changes.
 
 Release 2.0
 -----------
